@@ -1,0 +1,88 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+SYNTH_THREADS ?= 8
+EQCHECK_WALL_S ?= 3600
+
+IHP_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_SLOW_LIB := $(IHP_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_SLOW_LIB := $(IHP_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# packages first
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+# the partition is a black box at the top, timed by its view once it has one
+RPR_SPAN_SLOW_LIB ?= build/rpr_span/rpr_span_slow_1p08V_125C.lib
+SYNTH_ENV_rpr_span :=
+SYNTH_ENV_polydeuces := SYNTH_BLACKBOX=rpr_span SYNTH_BLACKBOX_LIB=$(RPR_SPAN_SLOW_LIB)
+REF_BOXES_rpr_span :=
+REF_BOXES_polydeuces := --blackbox rpr_span
+
+# equivalence
+EQ_CLOCKS_rpr_span := 'core_clk'
+EQ_CLOCKS_polydeuces := 'core_clk', 'line_clk', 'east_rx_clk', 'west_rx_clk', 'add_clk', 'spi_sck'
+EQ_RESET_rpr_span := {rst_n: 0, bist_rst_n: 0}
+EQ_RESET_polydeuces := {rst_n: 0}
+# several asynchronous clocks: pulses and crossings are left to the timing and crossing checks
+EQ_EXTRA_polydeuces := control_rule: off
+EQ_NETLIST ?= synth.v
+EQ_REMOVE_PORTS ?=
+
+.PHONY: synth synth-rpr_span synth-polydeuces
+
+synth: synth-rpr_span synth-polydeuces
+synth-rpr_span: build/rpr_span/synth.v
+synth-polydeuces: build/polydeuces/synth.v
+build/polydeuces/synth.v: $(wildcard $(RPR_SPAN_SLOW_LIB))
+
+build/%/synth.v: $(RTL_FILES) constraints/%.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH_ENV_$*) SDC_FILE=constraints/$*.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(GATESYN) tools/synth.tcl $* $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with every input in eq/ below it. Only exit 0 is a pass. Stitched scan outputs are taken off
+# both the reference and the netlist copy. Reads past the end of the queues' prefetch buffers are x in
+# the RTL, so an x of the reference may take any value.
+eqcheck-%: build/%/synth.v
+	mkdir -p build/$*/eq
+	rm -f build/$*/eq/pass
+	$(GATESYN) ref --top $* --lib $(STDCELL_SLOW_LIB) --lib $(IO_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  $(REF_BOXES_$*) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
+	  --findings build/$*/eq/ref.findings -o build/$*/eq/ref.v $(RTL_FILES) > build/$*/eq/ref.log 2>&1 \
+	  || { tail -20 build/$*/eq/ref.log; exit 1; }
+	cp build/$*/$(EQ_NETLIST) build/$*/eq/netlist.v
+	for port in $(EQ_REMOVE_PORTS); do \
+	  sed -i -E -e "1,/\);/{/^\s*$$port,\s*$$/d; s/,\s*$$port\);/);/}" \
+	    -e "s/^(\s*)output(\s+(\[[^]]*\]\s*)?)$$port;/\1wire\2$$port;/" build/$*/eq/netlist.v; \
+	done
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['eq/ref.v', 'eq/ref.v.boxes']" \
+	  "  - ['eq/netlist.v', 'eq/ref.v.boxes']" \
+	  "verilog_design1_top: '$*'" \
+	  "verilog_design2_top: '$*'" \
+	  "liberty_files: ['$(STDCELL_SLOW_LIB)', '$(IO_SLOW_LIB)', '$(SRAM_SLOW_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [$(EQ_CLOCKS_$*)]" \
+	  "clock_gates: as_enables" \
+	  "reset: $(EQ_RESET_$*)" \
+	  "reset_cycles: 4" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['eq/hints']" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "threads: $(SYNTH_THREADS)" \
+	  "report_json: 'eq/report.json'" \
+	  "log_file: 'eq/eqcheck.log'" \
+	  $(if $(EQ_EXTRA_$*),"$(EQ_EXTRA_$*)") > build/$*/eq/job.yaml
+	cd "$$(realpath build/$*)" && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $* failed, exit $$status"; exit 1; fi
+	touch build/$*/eq/pass
