@@ -1,0 +1,64 @@
+PNR ?= openroad
+FLOW_THREADS ?= 4
+FLOW_COMMON := $(addprefix flow/common/,checks.tcl macros.tcl scan.tcl)
+PLACE_LEVELS := rpr_span polydeuces
+FLOW_LIB_DIR := build/flow/lib
+SRAM_VIEW := RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: $(addsuffix -floorplan,$(PLACE_LEVELS)) $(addsuffix -place,$(PLACE_LEVELS)) check-targets
+
+# The SRAM's view limits A_DOUT to 6.4e-14 pF, a slip of units that no wire meets, and repairs then put
+# buffers ahead of the read registers. The flow reads a copy with the intended 0.064 pF.
+$(FLOW_LIB_DIR)/$(SRAM_VIEW): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM_VIEW)
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+define layout_stages
+build/$(1)/1_floorplan.odb: $(FLOW_LIB_DIR)/$(SRAM_VIEW) build/$(1)/synth.v constraints/$(1).sdc flow/$(1)/setup.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(2)
+build/$(1)/2_pdn.odb: build/$(1)/1_floorplan.odb flow/$(1)/pdn.tcl
+build/$(1)/3_place.odb: build/$(1)/2_pdn.odb flow/$(1)/place.tcl
+
+$(1)-floorplan: build/$(1)/1_floorplan.odb
+$(1)-place: build/$(1)/3_place.odb
+endef
+$(eval $(call layout_stages,rpr_span,))
+$(eval $(call layout_stages,polydeuces,build/rpr_span/rpr_span.lef))
+
+# Each stage reads the last one's database and writes its own, with a DEF for the open tools. A stage
+# that fails leaves no database behind, so make runs it again.
+build/%.odb:
+	rm -f $@
+	cd $(CURDIR) && FLOW_OUT=$(@D) FLOW_LIB_DIR=$(FLOW_LIB_DIR) NETLIST=$(@D)/synth.v SDC=constraints/$(notdir $(@D)).sdc \
+	  $(PNR) -exit -threads $(FLOW_THREADS) -log $(basename $@).log \
+	  flow/$(notdir $(@D))/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl > /dev/null 2>&1 \
+	  || { grep -h -E 'FLOW-FAIL|ERROR|Error' $(basename $@).log | tail -5; rm -f $@; exit 1; }
+
+CHECK_LEVELS ?= rpr_span polydeuces
+check-targets: $(foreach level,$(CHECK_LEVELS),build/$(level)/3_place.odb)
+	mkdir -p build/flow
+	status=0; for level in $(CHECK_LEVELS); do for stage in 1_floorplan 3_place; do \
+	  CHECK_LEVEL=$$level CHECK_DEF=build/$$level/$$stage.def openroad -no_init -exit -threads $(FLOW_THREADS) \
+	    flow/check_targets.tcl > build/flow/check_$${level}_$$stage.log 2>&1 || status=1; \
+	  grep -h -E 'TARGET|Error' build/flow/check_$${level}_$$stage.log; \
+	done; done; exit $$status
+
+# abstract and timing view of the partition, for the top
+build/rpr_span/rpr_span.lef: build/rpr_span/3_place.odb flow/rpr_span/abstract.tcl
+	cd $(CURDIR) && FLOW_OUT=$(@D) FLOW_LIB_DIR=$(FLOW_LIB_DIR) SDC=constraints/rpr_span.sdc \
+	  $(PNR) -exit -threads $(FLOW_THREADS) -log build/rpr_span/4_abstract.log flow/rpr_span/abstract.tcl > /dev/null 2>&1 \
+	  || { grep -h -E 'FLOW-FAIL|ERROR|Error' build/rpr_span/4_abstract.log | tail -5; rm -f $@; exit 1; }
+
+# layout pictures for the run records
+PICTURE_LEFS_rpr_span := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+PICTURE_LEFS_polydeuces := $(PICTURE_LEFS_rpr_span) $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef) build/rpr_span/rpr_span.lef
+runs/%_place.png: build/%/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=build/$*/3_place.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=450 openroad -no_init -gui -exit flow/picture.tcl > build/flow/picture_$*.log 2>&1
+	test -s $@
+
+# global route of a placement, for its congestion only
+%-congestion: build/%/3_place.odb
+	FLOW_LEVEL=$* FLOW_OUT=build/$* $(PNR) -exit -threads $(FLOW_THREADS) -log build/$*/3_place.route.log \
+	  flow/congestion.tcl > /dev/null 2>&1 || { tail -5 build/$*/3_place.route.log; exit 1; }
+	grep -E 'overflow|Total' build/$*/3_place.route.log | tail -12

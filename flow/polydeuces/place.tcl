@@ -1,0 +1,40 @@
+set stage place
+set previous_stage 2_pdn
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# first placement, for the scan order
+global_placement -density $place_density -skip_io
+
+# Four chains enter on add_data[3:0]; each runs through a top segment and then a partition segment, and
+# leaves through the partition's scan output to drop_data.
+set block [ord::get_db_block]
+set starts {}
+foreach k {0 1 2 3} {
+  lappend starts [[[$block findInst u_pad_add_data_$k] findITerm p2c] getNet]
+}
+set ends {{u_span_west scan_in[0]} {u_span_west scan_in[1]} {u_span_east scan_in[0]} {u_span_east scan_in[1]}}
+set core_root [clock_root_of_port core_clk]
+set segments [top_scan_segments [scan_flops [dict values $scan_flop_map]] $scan_chains $scan_band $core_root]
+lassign [stitch_top_segments $segments $starts $ends $lockup_master $core_root] lengths latches
+puts "scan: top segments of $lengths flops, $latches lockup latches"
+
+# placement with timing, then repair
+global_placement -density $place_density -timing_driven -skip_io
+estimate_parasitics -placement
+# The scan enable is held at 0 by case analysis, which repairs leave alone. It is freed for the repair,
+# so that it gets a buffer tree, and held again for timing.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# reports
+report_placed $out/3_place
+write_db $out/3_place.odb
+write_def $out/3_place.def
+# bond pads, corners and pad fillers have no function and no model
+write_verilog -remove_cells [concat bondpad_70x70 sg13g2_Corner $io_fill] $out/placed.v
+check_placed

@@ -1,0 +1,78 @@
+set design polydeuces
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# floorplan
+# The core of 2,340 um holds the synthesized and scan-swapped cells and the eleven SRAMs at 52% of its area
+# less the keep-out, and the pad ring alone would need less. From the die edge to the core there are 70 um to
+# the seal ring, the 70 um bond pads, the 180 um pad cells and 30 um for the core ring.
+set die_area {0 0 3040 3040}
+set core_area {350.4 351.54 2689.92 2687.58}
+set keepout_size 250
+set north_strip 300
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set partition_master rpr_span
+set macro_halo 10.0
+set utilization_range {50 55}
+
+# Partitions under the north strip, either side of the 120 um central channel. The east copy is mirrored so
+# that both outer edges face their pads. Origins lie on the Metal2 and Metal3 track grid.
+set macro_places {
+  u_span_west                      559.68  1264.62 R0
+  u_span_east                      1579.68 1264.62 MY
+  u_drop_queue.u_ram.u_macro       360.0   351.54  MX
+  u_add_queue.u_ram.u_macro        1164.48 351.54  MX
+  u_client_add.u_steer_ram.u_macro 1164.48 602.88  R0
+}
+
+# The north strip west of the keep-out holds the SPI slave, register file, protection and BIST controller.
+# Only registers keep their unit's name in the flat netlist, so the region takes them and the gates that feed
+# only them. The columns and the south strip fill from their pads and SRAMs without a region: the line units
+# and FIFOs of a span (128,000 um2) do not fit a 200 um column at the placement density.
+set regions {
+  north_strip {350.4 2399.62 2429.92 2687.58} {u_spi.* u_regs.* u_protection.* u_mbist.* u_rst_core.* u_rst_core_dp.*}
+}
+
+# pad ring, each edge in the order of the data flow (south and north from west to east, east and west from
+# south to north)
+set pad_offset 140
+set pad_order {
+  IO_SOUTH {drop_ctl drop_data_7 drop_data_6 drop_data_5 drop_data_4 drop_data_3 drop_data_2 drop_data_1
+            drop_data_0 drop_clk iovss_s iovdd_s vss_s vdd_s add_clk add_data_0 add_data_1 add_data_2
+            add_data_3 add_data_4 add_data_5 add_data_6 add_data_7 add_ctl add_ready}
+  IO_WEST  {west_tx_clk west_tx_data_0 west_tx_data_1 west_tx_data_2 west_tx_data_3 west_tx_data_4
+            west_tx_data_5 west_tx_data_6 west_tx_data_7 west_tx_ctl iovss_w iovdd_w vss_w vdd_w west_rx_clk
+            west_rx_data_0 west_rx_data_1 west_rx_data_2 west_rx_data_3 west_rx_data_4 west_rx_data_5
+            west_rx_data_6 west_rx_data_7 west_rx_ctl}
+  IO_EAST  {east_tx_clk east_tx_data_0 east_tx_data_1 east_tx_data_2 east_tx_data_3 east_tx_data_4
+            east_tx_data_5 east_tx_data_6 east_tx_data_7 east_tx_ctl iovss_e iovdd_e vss_e vdd_e east_rx_clk
+            east_rx_data_0 east_rx_data_1 east_rx_data_2 east_rx_data_3 east_rx_data_4 east_rx_data_5
+            east_rx_data_6 east_rx_data_7 east_rx_ctl}
+  IO_NORTH {span_fail_west span_degrade_west test_mode scan_en rst_n vdd_n core_clk vss_n line_clk spi_sck
+            spi_cs_n spi_mosi spi_miso irq_n span_fail_east span_degrade_east}
+}
+set io_fill {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# power grid
+set supply_check_options -dont_require_terminals
+set pdn_rail_width 0.44
+set pdn_ring_width 10.0
+set pdn_ring_spacing 2.0
+set pdn_ring_offset 4.5
+set pdn_strap_width 5.0
+set pdn_strap_pitch 75.6
+set pdn_strap_offset 13.6
+set pdn_metal5_width 1.2
+set pdn_metal5_pitch 12.0
+
+# placement
+set signal_layers Metal2-Metal5
+set place_density 0.55
+set scan_band 40.0
+set scan_chains 4
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_master sg13g2_dllrq_1

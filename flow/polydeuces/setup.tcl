@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+set out $::env(FLOW_OUT)
+
+# libraries, slow corner; the partition by its abstract and placement timing view
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $platform/lef/$sram_master.lef
+read_lef build/rpr_span/rpr_span.lef
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty $::env(FLOW_LIB_DIR)/${sram_master}_slow_1p08V_125C.lib
+read_liberty build/rpr_span/rpr_span_slow_1p08V_125C.lib
+
+# design, from the netlist or the last stage
+if {$stage eq "floorplan"} {
+  read_verilog $::env(NETLIST)
+  link_design $design
+} else {
+  read_db $out/$previous_stage.odb
+}
+
+# constraints, functional mode
+set sdc_mode func
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+if {$stage ne "floorplan"} {
+  set_routing_layers -signal $signal_layers
+}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}

@@ -1,0 +1,31 @@
+set stage place
+set previous_stage 2_pdn
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+# first placement, for the scan order
+global_placement -density $place_density -skip_io
+
+# scan segments by location
+set segments [scan_segments_by_location [scan_flops [dict values $scan_flop_map]] 2 $scan_band]
+set lengths [stitch_scan_segments $segments {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]} ""]
+puts "scan: segments of $lengths flops"
+
+# placement with timing, then repair
+global_placement -density $place_density -timing_driven
+estimate_parasitics -placement
+# The scan enable is held at 0 by case analysis, which repairs leave alone. It is freed for the repair,
+# so that it gets a buffer tree, and held again for timing.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# reports
+report_placed $out/3_place
+write_db $out/3_place.odb
+write_def $out/3_place.def
+write_verilog $out/placed.v
+check_placed

@@ -1,0 +1,61 @@
+set design rpr_span
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# floorplan
+# Sized from the scan-swapped netlist: about 218,000 um2 of cells over the 399,000 um2 outside the four
+# SRAMs, 55% at the start. The pair channels are 90 um, since each carries about 700 SRAM pins on Metal2.
+set die_area {0 0 900 1125}
+set core_area {2.88 3.78 897.12 1118.88}
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_height 191.34
+set sram_channel 90.0
+set sram_halo 5.0
+# two facing pairs against the outer (west) edge, pins meeting in the channel of each pair
+set sram_stack {
+  u_ptq.u_ram.u_macro  R0
+  u_stq.u_ram0.u_macro MX
+  u_stq.u_ram1.u_macro R0
+  u_stq.u_ram2.u_macro MX
+}
+set utilization_range {52 60}
+
+# pins, by interface; the east copy is mirrored, so west is the outer edge and east the inner one
+# The SRAMs cover the west edge above 170 um, so the FIFO ports share the stretch below them. The transmit
+# FIFO's status inputs feed the egress choice in the same cycle, so they enter at the inner edge next to it.
+set pin_layers {Metal3 Metal2}
+set pin_regions {
+  {txf_data* txf_sof txf_eof txf_size* txf_err txf_valid}  left:6-82
+  {rxf_*}                                                  left:88-164
+  {dropq_*}                                                bottom:20-330
+  {evt_rx_frame evt_hec_error evt_fcs_error evt_stomped evt_cut evt_ttl_expired evt_strip} bottom:340-400
+  {scan_in* scan_out*}                                     bottom:410-440
+  {addq_*}                                                 bottom:500-890
+  {txf_ready txf_count* txf_reset}                         right:4-16
+  {trs_out_*}                                              right:20-320
+  {wrp_out_*}                                              right:330-530
+  {core_clk}                                               right:540-555
+  {wrp_in_*}                                               right:560-750
+  {trs_in_*}                                               right:760-1115
+  {cfg_* prot_* evt_tx_frame evt_*_full evt_drop_* bist_* rst_n bist_rst_n scan_en test_mode} top:792-895
+}
+
+# power grid
+set supply_check_options {}
+# Metal5 straps run east to west across the SRAMs' Metal4 supply pins; the supply pins are TopMetal1 straps.
+set pdn_rail_width 0.44
+set pdn_metal5_width 1.2
+set pdn_metal5_pitch 12.0
+set pdn_topmetal1_width 5.0
+set pdn_topmetal1_pitch 75.6
+set pdn_topmetal1_offset 13.6
+
+# placement
+set signal_layers Metal2-Metal5
+set place_density 0.62
+set scan_band 40.0
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}

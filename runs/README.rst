@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run that decided something; its record is the file named in the first column. Slack
+is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty, on wires estimated from
+the global placement after ``repair_design``, with ideal clocks. Hold is before any hold repair.
+Overflow is the total of the global router's congestion table (Metal2 to Metal5, with the adjustments
+of ``flow/congestion.tcl``). Area is the placed cell area without SRAMs and partitions.
+Utilization is that of the floorplan before repairs (at the top: all cells and the eleven SRAMs over
+the core less the keep-out). The netlists changed between runs as the RTL did, so each record names
+the cell count it was made with.
+
+=====================================  ==========  =====  ========  =======  =======  ========  ========  ======
+Record                                 Level       Stage  WNS ns    TNS ns   Hold ns  Overflow  Area um2  Util %
+=====================================  ==========  =====  ========  =======  =======  ========  ========  ======
+``synthesis.rst``                      both        synth  see file
+``rpr_span_pins_and_scan.rst`` (A)     rpr_span    place  -0.55     -13.44   -0.57    not run   238,816   55.0
+``rpr_span_pins_and_scan.rst`` (B)     rpr_span    place  -0.08     -0.27    -0.55    not run   240,210   55.0
+``rpr_span_read_registers.rst``        rpr_span    place  -0.01     -0.03    -0.56    23,485    238,082   55.0
+``rpr_span_channels.rst`` (D)          rpr_span    place  -0.36     -4.73    -0.56    17,595    239,529   48.4
+``rpr_span_channels.rst`` (E)          rpr_span    place  -0.60     -24.43   -0.56    18,441    238,069   55.0
+``rpr_span_channels.rst`` (F)          rpr_span    place  -0.32     -5.26    -0.54    15,409    239,849   55.7
+``rpr_span_fifo_status_pins.rst`` (G)  rpr_span    place  -0.65     -21.05   -0.57    17,196    239,034   55.3
+``rpr_span_fifo_status_pins.rst`` (H)  rpr_span    place  -0.03     -0.03    -0.58    15,694    238,337   55.3
+``polydeuces_place.rst`` (1)           polydeuces  place  -3.92     -7.62    -0.54    13,947    767,990   51.9
+``polydeuces_place.rst`` (2)           polydeuces  place  -3.59     -537.02  -0.58    21,129    772,975   52.2
+``polydeuces_place.rst`` (3)           polydeuces  place  -2.40     -46.40   -0.60    22,410    771,523   52.1
+=====================================  ==========  =====  ========  =======  =======  ========  ========  ======
+
+The layout of the last run of each level is shown in ``rpr_span_place.png`` and
+``polydeuces_place.png``.
