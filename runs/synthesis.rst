@@ -13,14 +13,14 @@ Cell counts
 Logic cells leave out buffers, tie cells and the two partition instances. Pads (89) and SRAMs (3 at
 the top, 4 in each partition) are counted. All levels is the top's own count plus twice the partition.
 
-===== ================= ================= ============== ================= ================= ==============
-DEPTH rpr_span logic    polydeuces logic  all levels     rpr_span all      polydeuces all    all levels
-===== ================= ================= ============== ================= ================= ==============
-6     8,510             27,380            44,400         8,708             29,686            47,102
-8     8,536             30,841            47,913         8,753             33,604            51,110
-11    8,316             36,152            52,784         8,496             39,424            56,416
-16    8,319             43,642            60,280         8,489             48,840            65,818
-===== ================= ================= ============== ================= ================= ==============
+===== ============== ================ ================ ============ ============== ==============
+DEPTH rpr_span logic polydeuces logic all levels logic rpr_span all polydeuces all all levels all
+===== ============== ================ ================ ============ ============== ==============
+6     8,510          27,380           44,400           8,708        29,686         47,102
+8     8,536          30,841           47,913           8,753        33,604         51,110
+11    8,316          36,152           52,784           8,496        39,424         56,416
+16    8,319          43,642           60,280           8,489        48,840         65,818
+===== ============== ================ ================ ============ ============== ==============
 
 Every depth is above the planned 32,000 cells, and a depth of 6 comes nearest, at 44,400 logic cells
 (39% over the plan). Each FIFO entry adds about 280 logic cells to each of the six FIFOs. The
@@ -30,16 +30,14 @@ file alone is about 6,500 cells and the six FIFOs about 11,000 at a depth of 8.
 Partition port budgets
 ----------------------
 
-The first run of the partition missed the clock by 4.34 ns on one path::
-
-  [FLOW-040] 8757 cells ... the clock of 8.51 ns is missed by 4.34 ns
-  [FLOW-046] the latest path runs from rxf_eof to rxf_ready
+The first run of the partition missed the clock by 4.34 ns by the synthesis estimate, on the path
+from ``rxf_eof`` to ``rxf_ready``.
 
 ``rxf_ready`` answers the receive FIFO's ``rxf_valid`` in the same cycle, and it is the partition's
 only path from an input port to an output port. Its inputs had 65% of the period outside and its
 output 75%, more than a cycle together. The receive-side inputs now get 50% outside and ``rxf_ready``
 35%, which leaves about 1 ns for the answer. With that budget and the higher synthesis effort the
-estimate misses by 0.08 ns on the same path, which layout closes by sizing.
+estimate misses by 0.08 ns on the same path, which is left to sizing in layout.
 
 Worst setup paths
 -----------------
@@ -79,10 +77,17 @@ RTL (exit 0), with the scan outputs taken off both sides.
 Open
 ----
 
-- No clock gates were inferred at the top, against 236 in each partition. The inferred gates have
-  their test enable tied low, and scan insertion has to connect it to ``scan_en``.
+- No clock gates were inferred at the top, against 236 in each partition. A FIFO whose write clock
+  passes a clock multiplexer keeps all 560 storage enable multiplexers beside its gates, about 640
+  cells more than with the clock straight from a port. The inferred gates have their test enable
+  tied low, and scan insertion has to connect it to ``scan_en``.
 - The reset synchronizer's test bypass is built of gates with a consensus term, so the raw chip
   reset reaches the domain resets in functional mode too. A kit multiplexer cell in ``reset_sync``
   would keep that path to the test mode.
+- The early sign-off run on the synthesized netlists fails its constraint check until the partition's
+  own port limits and, at the top, the partition's macro entry are configured. With them both levels
+  passed it (constraints, exceptions and constrained endpoints in all three modes).
+- The crossing check at the top fails on the reset synchronizers above (``reset/rst_n``), and passes with
+  the multiplexer cell in place.
 - Flat timing with the partition's view, hold, and the shift and BIST modes were not run at this
   stage.
