@@ -1,0 +1,207 @@
+const
+  MOVE_LIMIT : 4;
+  -- set by the make fragment to show that the checks catch a controller without the order rules
+  UNORDERED : false;
+
+type
+  side_t : 0..1;
+  wrap_t : enum { OFF, FORWARD, DROP };
+
+  message_t : record
+    valid : boolean;
+    value : wrap_t;
+  end;
+
+var
+  span_fail : array [side_t] of boolean;
+  span_seen : array [side_t] of boolean;
+  steer : array [side_t] of boolean;
+  wrap_state : array [side_t] of wrap_t;
+  request : array [side_t] of message_t;
+  acknowledge : array [side_t] of message_t;
+  pending : boolean;
+  pending_side : side_t;
+  pending_value : wrap_t;
+  moves : 0..MOVE_LIMIT;
+
+function other(x : side_t) : side_t;
+begin
+  return 1 - x;
+end;
+
+function target(x : side_t) : wrap_t;
+begin
+  if !span_seen[x] then
+    return OFF;
+  elsif span_seen[other(x)] | steer[x] then
+    return DROP;
+  else
+    return FORWARD;
+  endif;
+end;
+
+function settled() : boolean;
+begin
+  for x : side_t do
+    if wrap_state[x] != target(x) then
+      return false;
+    endif;
+  endfor;
+  return !pending & span_seen[0] = span_fail[0] & span_seen[1] = span_fail[1];
+end;
+
+-- move classes, highest first
+function leaves_forward(x : side_t) : boolean;
+begin
+  return wrap_state[x] = FORWARD & target(x) != FORWARD;
+end;
+
+function moves_back(x : side_t) : boolean;
+begin
+  return target(x) != FORWARD & wrap_state[x] != target(x);
+end;
+
+function enters_forward(x : side_t) : boolean;
+begin
+  return target(x) = FORWARD & wrap_state[x] != FORWARD & wrap_state[other(x)] = OFF;
+end;
+
+function may_move(x : side_t) : boolean;
+begin
+  if UNORDERED then
+    return wrap_state[x] != target(x);
+  endif;
+  if leaves_forward(x) then
+    return true;
+  endif;
+  if leaves_forward(other(x)) then
+    return false;
+  endif;
+  if moves_back(x) then
+    return true;
+  endif;
+  if moves_back(other(x)) then
+    return false;
+  endif;
+  return enters_forward(x);
+end;
+
+procedure environment_change();
+begin
+  moves := 0;
+end;
+
+startstate "both spans up"
+begin
+  for x : side_t do
+    span_fail[x] := false;
+    span_seen[x] := false;
+    steer[x] := false;
+    wrap_state[x] := OFF;
+    request[x].valid := false;
+    undefine request[x].value;
+    acknowledge[x].valid := false;
+    undefine acknowledge[x].value;
+  endfor;
+  pending := false;
+  undefine pending_side;
+  undefine pending_value;
+  moves := 0;
+end;
+
+ruleset x : side_t do
+
+  -- span status at the pin, any time
+  rule "span status changes"
+    true
+  ==>
+  begin
+    span_fail[x] := !span_fail[x];
+  end;
+
+  -- synchronizer catches up; a pulse shorter than its sampling can be missed
+  rule "synchronized status follows"
+    span_seen[x] != span_fail[x]
+  ==>
+  begin
+    span_seen[x] := span_fail[x];
+    environment_change();
+  end;
+
+  rule "host writes steer bit"
+    true
+  ==>
+  begin
+    steer[x] := !steer[x];
+    environment_change();
+  end;
+
+  -- controller
+  rule "controller requests a move"
+    !pending & !request[x].valid & !acknowledge[x].valid & may_move(x)
+  ==>
+  begin
+    if moves = MOVE_LIMIT then
+      error "controller does not settle while its inputs hold";
+    endif;
+    moves := moves + 1;
+    pending := true;
+    pending_side := x;
+    pending_value := target(x);
+    request[x].valid := true;
+    request[x].value := target(x);
+  end;
+
+  rule "controller takes acknowledgement"
+    acknowledge[x].valid
+  ==>
+  begin
+    if !pending | pending_side != x | pending_value != acknowledge[x].value then
+      error "unexpected acknowledgement";
+    endif;
+    acknowledge[x].valid := false;
+    undefine acknowledge[x].value;
+    pending := false;
+    undefine pending_side;
+    undefine pending_value;
+  end;
+
+  -- egress takes the request at one of its frame boundaries
+  rule "egress frame boundary"
+    request[x].valid
+  ==>
+  begin
+    if request[x].value = wrap_state[x] then
+      error "request for the state the egress is in";
+    endif;
+    if request[x].value = FORWARD & wrap_state[other(x)] != OFF then
+      error "forward requested while the other egress is not off";
+    endif;
+    if wrap_state[x] = OFF & wrap_state[other(x)] = FORWARD then
+      error "egress leaves off while the other egress forwards";
+    endif;
+    if acknowledge[x].valid then
+      error "acknowledgement overrun";
+    endif;
+    wrap_state[x] := request[x].value;
+    acknowledge[x].valid := true;
+    acknowledge[x].value := request[x].value;
+    request[x].valid := false;
+    undefine request[x].value;
+  end;
+
+endruleset;
+
+invariant "never two forwarding egresses"
+  !(wrap_state[0] = FORWARD & wrap_state[1] = FORWARD);
+
+invariant "a forwarding egress feeds an egress that is off"
+  forall x : side_t do
+    wrap_state[x] = FORWARD -> wrap_state[other(x)] = OFF
+  endforall;
+
+invariant "one request outstanding"
+  !(request[0].valid & request[1].valid) & !(acknowledge[0].valid & acknowledge[1].valid);
+
+liveness "wrap states reach their targets"
+  settled();
