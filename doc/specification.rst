@@ -1,0 +1,526 @@
+Polydeuces-RPR specification
+============================
+
+Polydeuces-RPR is a node chip for a dual-ringlet Resilient Packet Ring. It sits in a 100-lead QFP
+between two OC-12 framers (the east and west spans) and a host FPGA, which adds and takes client
+frames and configures the node over SPI. The core runs at 117.5 MHz (8.51 ns) and moves one 64-bit
+word per cycle on each ringlet, twelve times the word rate of a 622 Mb/s line. On a span failure the
+node wraps the traffic bound into that span onto the other ringlet, and after the host has updated its
+topology it steers and unwraps. It is built on IHP SG13G2 with eleven 512x64 SRAMs, full scan and a
+March C- memory BIST.
+
+What is seen at the pins and registers, to the cycle where it matters, is given in
+*Polydeuces-RPR interface*. This document gives the structure, budgets, floorplan and protocols behind it.
+
+Levels and units
+----------------
+
+The design has two levels, and both are signed off. The partition ``rpr_span`` is hardened once and
+placed twice. ``u_span_west`` holds the receive and transit units of ringlet 0 (which arrives on the
+west span) and the transit queues and egress of ringlet 1 (which leaves on the west span).
+``u_span_east`` holds the mirror. The east copy is placed mirrored about the vertical axis, so that
+the outer edge of each copy faces its own pads.
+
+=================== ======== ===== ==================================================================
+Unit                Level    SRAMs Function
+=================== ======== ===== ==================================================================
+``rx_unit``         rpr_span       HEC and FCS check at 64 bits a cycle, header parse, drop copy,
+                                   closing of cut frames
+``transit_unit``    rpr_span       strip or pass, TTL decrement, HEC rewrite, stomp of a bad passing
+                                   frame
+``primary_queue``   rpr_span 1     class A transit queue (PTQ)
+``secondary_queue`` rpr_span 3     class B and C transit queue (STQ), one address space
+``egress_select``   rpr_span       frame-boundary choice over cut-through, PTQ, STQ, adds and the
+                                   wrap input, pacing, wrap output
+``line_rx`` x3      top            bytes to words in the east, west and add receive clocks
+``line_tx`` x3      top            words to bytes in the line clock (east, west, drop)
+``cdc_fifo`` x6     top            Gray-pointer clock-crossing FIFO, ``DEPTH`` entries of 70 bits
+``client_add``      top      1     steering lookup, ring header build, HEC
+``add_queue``       top      1     add frames, one 256-word half per ringlet
+``drop_queue``      top      1     drop copies, one 256-word half per ringlet
+``protection``      top            span status, wrap states, interrupt sources
+``spi_slave``       top            SPI mode 0 and the register transfer
+``reg_file``        top            registers, counters, steering table access
+``mbist``           top            March C- sequencer and per-macro results
+=================== ======== ===== ==================================================================
+
+The plan budgets 9,600 cells for the partition and 14,400 for the top's own logic, 33,600 over both
+levels, against a target of about 32,000. SRAMs, clock gates, synchronizers, clock muxes and reset
+synchronizers stand behind the wrappers ``sram_512x64``, ``clock_gate``, ``sync_2ff``, ``clock_mux``
+and ``reset_sync``.
+
+.. note::
+
+   First-synthesis cell counts per level, the chosen FIFO depth and the resulting total are entered
+   here once the synthesis at RTL freeze has been run.
+
+Data flow
+---------
+
+Ringlet 0 enters on the west span. ``line_rx`` packs its bytes into words, the receive FIFO carries
+them into the core clock, and ``u_span_west`` checks, strips or passes each frame. A passing frame
+crosses the central channel once, on the transit stream, to ``u_span_east``, where a class A frame
+is cut through to the egress or queued in the PTQ, and a class B or C frame is queued in the STQ.
+The east egress chooses among cut-through, PTQ, STQ, the ringlet's half of the add queue and its wrap
+input at every frame boundary, and writes the transmit FIFO, which ``line_tx`` serializes onto the
+east span. Ringlet 1 runs the same way from east to west.
+
+Frames addressed to the node, and group-address frames, are copied by the receive unit into the drop
+queue, which drains whole frames to the drop port. Client frames from the add port are looked up in
+the steering table by ``client_add``, given a ring header and written whole into the chosen ringlet's
+half of the add queue.
+
+When a span fails, its egress sends its whole output stream, queued frames included, into the wrap
+input of the other egress, which sends it back out on the other ringlet. Both crossings of the core
+(transit and wrap) run between the inner edges of the two partitions.
+
+Word bus and descriptor word
+----------------------------
+
+Every stream port and FIFO entry carries ``data[63:0]``, ``sof``, ``eof``, ``size[2:0]`` and ``err``
+with ``valid`` and, where the port can stall, ``ready``. Byte 0 of a frame (first on the line) is in
+``data[63:56]``. ``size`` gives the valid bytes of an end word, 0 meaning 8, and is ignored on other
+words. ``err`` on an end word makes the frame leave with the error character in place of its
+terminate. A FIFO entry is ``{err, size[2:0], eof, sof, data[63:0]}``, 70 bits.
+
+An SRAM word holds only the 64 data bits, so every queue stores a frame as a descriptor word followed
+by its data words. The descriptor goes to the frame's first address and is written after the end
+word, and the reader is offered a frame only once its descriptor is written. The reader rebuilds
+``sof``, ``eof``, ``size`` (length mod 8) and ``err`` from it.
+
+=========== ===================================================
+Bits        Descriptor field
+=========== ===================================================
+[63:16]     reserved, 0
+[15:14]     class (from byte 1 of the frame)
+[13]        wrap-eligible bit ``we``
+[12]        ``err``
+[11]        reserved, 0
+[10:0]      byte length, 24 to 1,616
+=========== ===================================================
+
+A maximum frame of 1,616 bytes is 202 data words, 203 words with its descriptor. A minimum frame of
+24 bytes is 3 data words, 4 with its descriptor.
+
+Queue sizes
+-----------
+
+============ ======== ============================ ===============================================
+Queue        Words    Maximum frames (203 words)   Notes
+============ ======== ============================ ===============================================
+PTQ          512      2 (406 words, 106 spare)     128 minimum frames
+STQ          1,536    7 (1,421 words, 115 spare)   three macros, address / 512 selects the macro
+add queue    2 x 256  1 per half (53 spare)        one open client frame at a time (see below)
+drop queue   2 x 256  1 per half (53 spare)        err frames are never stored
+============ ======== ============================ ===============================================
+
+A transit frame that does not fit its queue is dropped whole, the write pointer is restored and the
+queue's full counter counts it. The transit queues hold up to four descriptors that wait for a free
+port cycle. A frame that ends with all four waiting is dropped whole, which needs more than four
+back-to-back minimum frames at one word a cycle and does not occur at line rate.
+
+Each queue has one SRAM port, shared by writes and reads with writes first. Readers prefetch two or
+three words, so a queued frame leaves at one word a cycle. The drop queue reads about one word every
+four cycles, three times the drop port's rate.
+
+Because a half of the add queue holds only one maximum frame beyond its committed frames, the add
+port admits one client frame at a time. ``add_ready`` rises again once the frame has been written
+whole (or abandoned or missed) and both halves have 203 free words.
+
+Timing structure
+----------------
+
+Class A cut-through is measured from the pop of word 0 at the receive FIFO's read port to its write
+into the transmit FIFO, and is 7 cycles unwrapped and 8 wrapped, against the target of 8.
+
+===== =================================================== =========================================
+Cycle Unwrapped                                           Wrapped at the east egress
+===== =================================================== =========================================
+0..2  the three header words are popped back to back      same
+3     HEC check and strip or pass decision                same
+4     transit output register, on the wire to the other   same
+      partition
+5     transit input register, cut-through decided         same
+6     egress output register drives ``txf_*``             east register drives ``wrp_out_*``, the
+                                                          west egress choice takes ``wrp_in_*``
+7     transmit FIFO write                                 west register drives ``txf_*``
+8                                                         transmit FIFO write
+===== =================================================== =========================================
+
+The receive unit pops a frame only once its three header words or its end are in the receive FIFO.
+No stage may be added to this path. The wrapped column has no margin, and the west egress choice,
+made in the cycle in which the east register drives the wrap stream, includes the wire across the
+central channel.
+
+A class A frame is cut through when, in the cycle its first word is in the transit input register,
+no frame is open at the egress, its output register is free or being emptied, the PTQ is empty
+(no stored frame, none being written, nothing prefetched) and no wrap grant of that egress is
+outstanding. In off, the transmit FIFO must also have room for the three header words (count seen +
+held word <= ``DEPTH`` - 3, see below). In forward, the grant of the other egress must have been
+seen, except for a frame with ``we`` = 0, which is discarded without one. In drop, the frame is
+discarded. Otherwise the frame goes whole into the PTQ. A class A frame that is queued behind another
+keeps its order, because a frame is cut through only past an empty PTQ, and every frame has at least
+three words, which covers the two cycles that the PTQ's empty flag lags a write.
+
+FIFO depth and pacing
+---------------------
+
+The clock-crossing FIFOs are ``DEPTH`` entries deep, 8 in the RTL and 6 to 16 by the requirements.
+The core writes a transmit FIFO at one word a cycle, while ``line_tx`` takes one word per eight byte
+slots, 102.9 ns or about 12.1 core cycles. A queued frame would therefore fill the FIFO and leave a
+following cut-through frame waiting for room, 30 to 42 cycles after a 200-word frame.
+
+The egress writes a word of a queued frame (PTQ, STQ, add or a paced wrap frame) only while
+
+    count seen + held word < DEPTH - 3
+
+where the count seen is the FIFO's write-side count and the held word is a word in the egress output
+register that has not yet been written. At every frame boundary at least three entries are free, so
+the three header words of a cut-through frame go in back to back. Its later words arrive at the
+receive line rate and leave at the transmit line rate, both 77.76 MHz, and the FIFO keeps its margin
+over a maximum frame. Queued frames are paced at line rate with four or five words in the FIFO,
+about 50 core cycles of line time, so the line never waits for the core.
+
+The held word is counted because the FIFO count does not show it yet. Without it, the word would
+take one of the three free entries, and the third header word of a following cut-through frame would
+wait in the output register for the line to take a word.
+
+Egress scheduler and wrap link
+------------------------------
+
+At its frame boundary (no frame open) an egress chooses, highest first:
+
+1. A first word on its wrap input whose grant it gave two cycles earlier.
+2. Cut-through of a class A first word in the transit input register.
+3. PTQ.
+4. STQ, while its occupancy exceeds ``STQ_THRESHOLD`` x 8 words.
+5. Add queue (the egress's own ringlet half).
+6. STQ.
+
+The wrap link between the egresses is not a plain valid and ready handshake, because the wrap stream
+can carry a cut-through frame, whose words cannot wait. ``wrp_in_ready`` is a grant that admits a
+first word two cycles later. The receiving egress grants at its frame boundary when its FIFO has
+room for three words, and then starts no frame of its own while the grant is outstanding. It takes
+every valid word of an open wrap frame. The sending egress registers ``wrp_out_ready`` once, holds a
+first word in its output register until the grant rule admits it, presents the words of a queued
+frame only under a grant given after the first word was taken (so the receiver paces them against its
+own FIFO), and presents the words of a cut-through frame as they come. Wrap frames and the receiving
+egress's own queued frames alternate under load.
+
+Protection
+----------
+
+Each egress holds a wrap state, changed only at one of its own frame boundaries.
+
+========= ====================================================================================
+State     Behaviour
+========= ====================================================================================
+off       frames go to the egress's own transmit FIFO
+forward   frames go to the other egress's wrap input, frames with ``we`` = 0 are discarded
+          (``drop_ineligible``), and no wrap grant is given
+drop      every frame is discarded at one word a cycle (``drop_isolated``), and the queues keep
+          draining
+========= ====================================================================================
+
+Every frame bound into a span, cut-through, PTQ, STQ and adds, passes the same scheduler in every
+state, so the order of frames within a ringlet is kept across a wrap.
+
+The protection controller synchronizes the span status pins and computes a target for each egress X
+(facing span X). The target is off while span X is up, drop while span X has failed and either the
+other span has failed or the host's steer bit for X is set, and forward otherwise. The controller
+moves an egress by setting its request and waiting until the egress's state equals it. It issues one
+move at a time, and only while no request is outstanding, in this order:
+
+1. An egress leaves forward.
+2. An egress goes to off.
+3. An egress goes to drop.
+4. An egress enters forward, only while the other egress is off.
+
+So an egress enters forward only while the other is off in state and request. When the second span
+fails, the forwarding egress goes to drop first and the other follows only after its acknowledgement,
+because two forwarding egresses would feed each other. Recovery runs the same steps backwards. A
+request is never changed while it is outstanding, so a flap within one frame is finished and then
+undone.
+
+The state follows the request only while no frame is open. A frame chosen for the wrap whose first
+word still waits for its grant has not begun on the link, and a new state takes it over (to the
+egress's own FIFO in off, discarded in drop). A wrap frame that still arrives at an egress in forward
+or drop under an earlier grant is discarded as isolated.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The protocol is checked by three Murphi models in ``model/``, run by ``make model`` with rumur. Each
+verifier runs for about a minute on four threads. Each model also runs with a fault switched on and
+must report it.
+
+The message model (``protection.m``) holds the span pins, the synchronized status, the host's steer
+bits, the controller's requests and the egresses' acknowledgements as messages, and the two wrap
+states. A request or acknowledgement that a state does not expect is an error. Both spans fail and
+recover in every order, flap without bound and may be seen late, and the host may change a steer bit
+at any time. The model checks that two egresses never forward, that a forwarding egress always feeds
+an egress that is off, that at most one request is outstanding, that the controller settles within
+four moves while its inputs hold, and that from every state the wrap states can reach their targets.
+It has 3,152 states. Without the order rules it reports an egress that leaves off while the other
+forwards. In that case both spans fail a few cycles apart, and the second egress is moved to drop
+while the first still forwards into it.
+
+The egress model (``egress.m``) runs both egresses cycle by cycle under the rules of this section
+alone, with their output registers, the transit input, PTQ, STQ, add queue, cut-through, the wrap
+stream, the transmit FIFOs with their pacing and a line side that takes a word at least every third
+cycle. Frames are tokens with a ringlet, a class stream, a sequence number and a length of one or two
+words. Wrap states change under any sequence of requests that keeps the order rules. The model checks
+that every frame is sent whole or lawfully dropped (ineligible in forward, isolated in drop), that no
+frame is duplicated, that each class stream of a ringlet is taken by its scheduler in order, that no
+cut-through word is lost, and that no five cycles pass without progress while work is pending. It
+has 11.6 million states.
+
+The wrap link model (``wrap_link.m``) runs the two egress selectors as built, register by register:
+the scheduler, pacing with the held word, the registered PTQ empty flag, the grant two cycles ahead,
+parking, the take-over of a first word that waits for its grant, and frames of three words. Besides
+the checks of the egress model, it checks that the sending and receiving egress agree on every word
+of the wrap link and that a registered FIFO count never reads below the FIFO's own. It has 13.0
+million states.
+
+What the models found and what was decided:
+
+* A forwarding egress that cuts a class A frame through while the other egress is inside a frame
+  loses the second word of the cut-through frame, since the transit stream cannot wait. Cut-through
+  in forward therefore needs the grant of the wrap link. The wrap link model reports the same loss
+  when the grant condition is removed, and a receiver that takes a first word one cycle after its
+  grant instead of two disagrees with the sender on the word.
+* An egress that changes its wrap state while its output register still holds the end word of a
+  forwarded frame sends that word to its own FIFO, which truncates the frame on both spans. The
+  state changes only while no frame is open, and a held first word that has not begun on the link
+  is taken over by the new state.
+* With the order rules removed, both egresses can reach forward, which the egress model reports.
+* No fault was found in the rules of this section or in the egress selectors as built.
+* Pacing on the FIFO count without the held word also passed in both egress models, whose frames
+  are no longer than the three header words. The design counts the held word, for margin.
+* Order is defined per ringlet and class stream (class A transit, class B and C transit, client
+  adds), because class A and class B or C frames use separate queues and may pass each other.
+
+The models leave out frames longer than three words and the line rate itself (the line side takes a
+word at least every third or fourth cycle), queue overflow and its drops, the STQ threshold (the STQ
+is never over it), cut frames and transmit FIFO resets, ``err`` marks, header processing, resets
+and BIST. The egress model does not cut through in forward, which the wrap link model covers.
+The egress models limit wrap state changes to four (three in the wrap link model) and frames to two
+class A, one class B and one add frame on ringlet 0 and one class A frame on ringlet 1 (no add frame
+in the wrap link model). The message model lets an egress reach a frame boundary at any time.
+
+Wrap budget
+~~~~~~~~~~~
+
+The wrap target is one maximum frame at line rate plus 8 core cycles from the span status change at
+the pin.
+
+====================================== ============================== ===========
+Step                                   Time                           Core cycles
+====================================== ============================== ===========
+synchronizer                           2 to 3 edges                   3
+request register                       1 edge                         1
+frame in progress at the egress        1,616 x 12.86 ns = 20.78 us
+state register (acknowledgement)       1 edge                         1
+====================================== ============================== ===========
+
+The first failure and every recovery step therefore take 20.78 us and 5 cycles, within the target
+with 3 cycles to spare. After a second failure the two egresses move one after the other. The
+forwarding egress normally ends its frame together with the egress that carries it, but a
+forwarding egress that discards an ineligible cut-through frame is busy for a frame time while the
+other egress may start a frame of its own, so isolation can take up to two maximum frames in the
+worst case. A status pulse shorter than the synchronizer's sampling can be missed, so the span status
+inputs must be held as levels.
+
+Clocks, modes and resets
+------------------------
+
+=============================================== ===================== ================================
+Clock (SDC name = port)                         Frequency             Use
+=============================================== ===================== ================================
+``core_clk``                                    117.5 MHz (8.51 ns)   core and BIST, 25 MHz (40 ns) in
+                                                                      scan shift
+``line_clk``                                    77.76 MHz (12.86 ns)  transmit ports and the drop port
+``east_rx_clk``, ``west_rx_clk``, ``add_clk``   77.76 MHz             forwarded with their data
+``spi_sck``                                     up to 20 MHz (50 ns)  SPI slave
+``east_tx_clk``, ``west_tx_clk``, ``drop_clk``  77.76 MHz             generated on the output ports
+                                                                      from ``line_clk``
+=============================================== ===================== ================================
+
+The six source clocks are mutually asynchronous. Every crossing goes through ``cdc_fifo``, a
+``sync_2ff`` or a toggle handshake, and is bounded by the smaller of its two clocks' periods (8.51 ns
+between the core and a 77.76 MHz domain), with hold not timed. The smaller period matters for Gray
+pointers, since the core can step a pointer every 8.51 ns and bits of two successive steps must not
+be sampled together as a pointer that was never written.
+
+The clock-crossing FIFO's pointers run over 2 x ``DEPTH`` values placed symmetrically about 16, so
+that every step, the wrap included, changes one bit of the Gray code for any depth from 6 to 16.
+
+Modes (SDC and sign-off names) are ``func``, ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
+``core_clk`` at 40 ns) and ``bist`` (functional clocks, BIST enable at 1). In ``test_mode`` a
+``clock_mux`` at each domain's root selects ``core_clk``, reset synchronizers pass ``rst_n``
+through, and clock gates are enabled by ``scan_en``.
+
+``rst_n`` is asserted asynchronously and released through a ``reset_sync`` in each domain. The
+register file holds a soft reset for each of the east receive, west receive, add, line and core
+datapath domains (``CONTROL``). No port accepts a transfer while the logic behind it is in reset.
+Resetting either side of a clock-crossing FIFO closes both sides until both have left reset.
+
+==================== ===========================================================================================
+Domain reset alone   Effect
+==================== ===========================================================================================
+east or west receive ``line_rx`` ignores bytes until the next start after release. The receive FIFO closes, and the
+                     receive unit closes an open frame with an end word marked ``err`` (counted cut). Queues,
+                     egresses and the other span are not affected.
+add                  ``add_ready`` is 0. The add FIFO closes, and ``client_add`` abandons a frame in progress
+                     (``add_abandoned``). Complete frames in the add queue are kept and sent.
+line                 The two transmit FIFOs and the drop FIFO close, and the ports send idle. An egress discards
+                     the rest of a frame open towards its FIFO (``drop_cut``) and starts no frame towards it
+                     while it is in reset, so class A transit goes to the PTQ and queued frames wait. The drop
+                     queue skips the rest of the frame it was reading.
+core datapath        Partitions, ``client_add`` lookup side, add and drop queues, the core sides of all six
+                     FIFOs and the protection controller are reset, so every queue is emptied, wrap states
+                     return to off and ``add_ready`` is 0. The register file, counters, steering table contents
+                     and host access path and the BIST controller are kept.
+chip (``rst_n``)     Everything, the register file included. ``spi_cs_n`` must be high at its release.
+==================== ===========================================================================================
+
+The ``spi_sck`` logic has no reset synchronizer, because its clock runs only during a transfer. Its
+bit counter and shift register are held in reset while ``spi_cs_n`` is high or ``rst_n`` is low.
+
+Floorplan
+---------
+
+The die is square, with seal ring and fill, and was sized at RTL freeze from 52% starting utilization
+(synthesized and scan-swapped cells plus macros over the core less the keep-out) or from the pad ring,
+whichever is larger. It never grows.
+
+Core and die
+~~~~~~~~~~~~
+
+One SRAM is 784.48 x 191.34 um, 0.150 mm², so the eleven take 1.651 mm². The core of
+2,340 x 2,336 um (5.466 mm²) less the 250 um keep-out (0.063 mm²) leaves 5.403 mm², and 52% of it is
+2.809 mm², which leaves 1.158 mm² for standard cells at both levels, hold delay cells included. Each
+die edge adds 350 um to the core (70 um to the seal ring, 70 um bond pads, 180 um pad cells and 30 um
+for the core ring), which gives a die of 3,040 um.
+
+The pad ring alone would need less. The south edge, the longest, has 25 pads of 80 um, which with
+two 180 um corners take 2,360 um, and with the 140 um from each die edge to the pad row a die of
+2,640 um. On the 3,040 um die the south pad row has 2,400 um between its corners, 400 um of it fill.
+The die is therefore set by utilization.
+
+.. note::
+
+   The synthesized and scan-swapped cell area at RTL freeze, and the utilization that it gives on
+   this core, are entered here from the first synthesis.
+
+Regions
+~~~~~~~
+
+================= ======================= ===============================================================
+Region            Size                    Contents
+================= ======================= ===============================================================
+north strip       2,340 x 298 um          SPI, register file, protection, BIST controller, clock and
+                                          reset roots, placed in a region west of the keep-out
+partitions        900 x 1,125 um each     four SRAMs as two facing pairs against the outer edge, read
+                                          registers in the pair channels, transit output and egress at
+                                          the inner edge
+central channel   120 um wide             transit and wrap crossings, BIST bus, core clock trunk,
+                                          configuration
+west, east column 209 um wide             ``line_rx``, ``line_tx`` and the FIFOs of the span, placed
+                                          from its pads without a region, since at about 0.128 mm² they
+                                          fill more than the column
+south strip       2,340 x 913 um          add and drop queues side by side, steering table above the add
+                                          queue facing it across a 60 um channel, client FIFOs,
+                                          ``client_add``
+keep-out          250 x 250 um            north-east corner of the core, free of cells and of Metal1 to
+                                          Metal5, for the process monitor
+================= ======================= ===============================================================
+
+The partition stacks four SRAMs (765 um) and two 90 um pair channels, 945 um, within its 1,125 um
+height. The channels are 90 um because each carries about 700 SRAM pins on Metal2. The partition's
+1.013 mm² less the SRAMs and their halos leaves about 0.399 mm² for about 0.218 mm² of scan-swapped
+cells, 55% at the start. SRAM pins are on one long edge (Metal2), so each pair faces its
+pins into a shared channel where the read registers are placed.
+
+Pads
+~~~~
+
+There are 75 signal pads and 14 supply pads: 25 on the south edge, 24 on each of the east and west
+edges and 16 on the north edge. Each edge carries one 1.2 V pair, and the east, west and south edges
+one 3.3 V pair each. Outputs use the 16 mA pad, because the 4 mA pad alone takes about 5.6 ns into
+10 pF against the 5.1 ns budget, while the 16 mA pad takes about 4.3 ns. The pads of each edge are
+ordered along the data flow, with the transmit or drop group, the supplies, and then the receive or add
+group, so that each span's receive and transmit logic sits in the column beside its own pads. The
+pad list by edge, in order, is given in *Polydeuces-RPR integration notes* (Pads).
+
+Power grid
+~~~~~~~~~~
+
+Signals use Metal1 to Metal5, and Metal5 runs east to west as the only signal layer over a macro.
+The grid uses Metal5, TopMetal1 and TopMetal2. The top has a core ring on TopMetal1 and TopMetal2
+(10 um), Metal1 rails along the rows, and 5 um straps on TopMetal1 and TopMetal2 at a 75.6 um pitch.
+Over every SRAM, 1.2 um Metal5 straps at a 12 um pitch cross the macro's Metal4 supply pins. Each
+partition's supply pins are its TopMetal1 straps, which the top joins from TopMetal2.
+
+Static IR drop is limited to 3% per rail (36 mV at 1.2 V). Because the drops of the two levels add,
+the limit is shared as 1.0% (12 mV) inside a partition and 2.0% (24 mV) at the top.
+
+Hold-cell budget
+~~~~~~~~~~~~~~~~
+
+The SRAM's input hold is about 0.85 ns on its address and 1.0 ns on its data at the slow corner,
+while a register beside the pins has a clock-to-output of about 0.3 ns. Every one of the 11 x 73 =
+803 functional inputs therefore needs one or two delay cells, 800 to 1,600 cells of 16.3 um²
+(0.013 to 0.026 mm²), in the pair channels and the south strip. They are counted in the area. The
+kit has no SRAM timing view at -40 C, so the fast corner times the macros on their 1.32 V, -55 C
+view, and figures at their pins at that corner are estimates.
+
+Test and BIST
+-------------
+
+The design has full scan with four chains, within 5% of each other in length. In ``test_mode`` the
+chains enter on ``add_data[3:0]`` and leave on ``drop_data[3:0]``. Each partition declares two scan
+segments, and each chain is one top segment followed by one partition segment. A chain that changes
+clock tree gets a lockup latch, and no chain ends on the first stage of a synchronizer. Clock gates
+are ``sg13g2_slgcp_1`` inside ``clock_gate``, enabled by ``scan_en`` in test.
+
+.. note::
+
+   The scan flop count and the chain lengths at the final netlist are entered here from the scan
+   insertion run.
+
+``mbist`` runs March C- on all eleven macros in parallel through their BIST ports at core clock:
+{up w0}, {up r0 w1}, {up r1 w0}, {down r0 w1}, {down r1 w0}, {down r0}, with one data bit fanned out
+to all 64 inputs. That is 10 x 512 operations, and with the cycles that settle the BIST enable and
+drain the compare pipeline a run takes 5,134 cycles (43.7 us). The bus is registered once inside
+each partition and once in the south strip, the read data is compared after the SRAM's read
+register, and a read issued in cycle c sets its fail bit at the fourth edge after c begins, which the
+controller allows for before it reports done. The functional memory enables are held low for a cycle
+before and after each change of the BIST enable, and the core datapath stays in reset until the run
+has ended even if the host releases it earlier.
+
+A start is accepted only while the core datapath soft reset is held, so no frame is in flight. BIST
+leaves the queues empty and the steering table undefined, and the host rewrites the table before it
+releases the soft reset. The BIST controller, the BIST bus registers and the compare and fail
+registers are on the chip reset only, and the read registers have no reset.
+
+Sign-off names
+--------------
+
+The levels are ``polydeuces`` and ``rpr_span``, the modes ``func``, ``shift`` and ``bist``, and the
+corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Timing is checked for setup at the slow
+corner with OCV and for hold at slow and fast, with 3% setup and 50 ps hold uncertainty.
+
+The testbench's workload run prints these figures:
+
+============================ =============================================================================
+Figure                       Meaning
+============================ =============================================================================
+``line_mbps_min``            lowest rate over the four line ports in Mb/s, counting the start, data,
+                             terminate and one following idle slot of each frame, over the windows in which
+                             both spans are up, and for the two ports of the span that stays up during a
+                             wrap
+``class_a_lost``             class A frames received whole and neither delivered to the drop port nor sent
+                             whole on a line port, over the whole run
+``wrap_ineligible_dropped``  wrap-ineligible frames dropped at a wrap
+============================ =============================================================================
