@@ -1,0 +1,73 @@
+{
+  "top": "rpr_span",
+  "files": [
+    "rtl/rpr_crc_pkg.sv",
+    "rtl/rpr_span.sv",
+    "rtl/rx_unit.sv",
+    "rtl/transit_unit.sv",
+    "rtl/primary_queue.sv",
+    "rtl/secondary_queue.sv",
+    "rtl/egress_select.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/clock_mux.sv",
+    "rtl/reset_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tb",
+    "files": [
+      "rtl/add_admission.sv",
+      "rtl/add_queue.sv",
+      "rtl/cdc_fifo.sv",
+      "rtl/client_add.sv",
+      "rtl/drop_queue.sv",
+      "rtl/line_rx.sv",
+      "rtl/line_tx.sv",
+      "rtl/mbist.sv",
+      "rtl/polydeuces.sv",
+      "rtl/protection.sv",
+      "rtl/reg_file.sv",
+      "rtl/spi_slave.sv",
+      "tb/tb_frame_pkg.sv",
+      "tb/tb_line_source.sv",
+      "tb/tb_line_monitor.sv",
+      "tb/tb_spi_master.sv",
+      "tb/tb_polydeuces.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_span_west"
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
