@@ -1,0 +1,120 @@
+include = "signoff/polydeuces.limits.toml"
+design = "design.json"
+
+# the bench's model of the kit macro adds a stuck bit that the bist run arms
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/tb_sram_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# the partition by its abstract and the timing views of its placement
+[[macro]]
+name = "rpr_span"
+lef = "build/rpr_span/rpr_span.lef"
+lib = { slow = "build/rpr_span/rpr_span_slow_1p08V_125C.lib", typical = "build/rpr_span/rpr_span_typ_1p20V_25C.lib", fast = "build/rpr_span/rpr_span_fast_1p32V_m40C.lib" }
+
+# pad cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+[files]
+synth = "build/polydeuces/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/polydeuces.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/polydeuces.sdc"]
+vars = { sdc_mode = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/polydeuces.sdc"]
+vars = { sdc_mode = "bist" }
+
+# Scan shift runs on the tester at 25 MHz through core_clk. The spi_sck flops have no clock mux, so the
+# tester pulses spi_sck with it, at the functional SPI period. Every data port is a tester port then.
+[[timing.clock]]
+name = "spi_sck"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+[[timing.port]]
+name = ["east_rx_data*", "east_rx_ctl", "west_rx_data*", "west_rx_ctl", "add_data*", "add_ctl", "scan_en", "test_mode"]
+modes = ["shift"]
+input_pct = [10.0, 40.0]
+
+[[timing.port]]
+name = ["east_tx_data*", "east_tx_ctl", "west_tx_data*", "west_tx_ctl", "drop_data*", "drop_ctl", "add_ready", "east_tx_clk", "west_tx_clk", "drop_clk"]
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+
+# scan chains come in with the placement, behind the RTL's test-mode muxes on add_data[3:0] and drop_data[3:0]
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "the scan chains are stitched after the floorplan"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["span_fail_east", "span_fail_west", "span_degrade_east", "span_degrade_west"]
+reason = "the span status pins are asynchronous to every clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_*.wr_gray", "u_fifo_*.rd_gray"]
+reason = "Gray pointers of the clock-crossing FIFOs change one bit a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_add_admission.start_toggle", "u_add_admission.refused_toggle", "u_add_admission.dropped_toggle", "u_add_admission.done_toggle", "u_spi.req_toggle", "u_spi.ack_toggle"]
+reason = "one-bit toggle handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_*.storage"]
+reason = "a FIFO entry is read only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.held_wdata", "u_spi.held_addr", "u_spi.held_write", "u_regs.host_rdata"]
+reason = "held stable while the request and acknowledge toggles cross"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.shift", "u_spi.held_wdata", "u_spi.held_addr", "u_spi.held_write", "u_spi.bit_count", "u_spi.req_toggle", "u_spi.miso_q", "u_spi.u_ack_sync.meta", "u_spi.u_ack_sync.q"]
+reason = "the spi_sck logic has no reset synchronizer: it is held in reset while rst_n is low or spi_cs_n is high, and spi_cs_n must be high when rst_n is released"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n", "u_regs.soft_reset", "u_rst_*.synced", "u_fifo_*.u_wr_both.q", "u_fifo_*.u_rd_both.q"]
+reason = "the chip reset and the soft resets enter each domain through its reset synchronizer"
