@@ -57,6 +57,7 @@ module add_queue (
 
   // read side
   logic [8:0]  read_ptr [2];
+  logic [8:0]  read_ptr_up [2];
   logic [1:0]  read_state [2];
   logic [7:0]  words_left [2];
   logic        first_word [2];
@@ -227,11 +228,12 @@ module add_queue (
     .bist_fail   (bist_fail)
   );
 
-  // reader state
+  // reader state, the next read address counted ahead so a grant only selects it
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int r = 0; r < 2; r++) begin
         read_ptr[r] <= '0;
+        read_ptr_up[r] <= 9'd1;
         read_state[r] <= READ_IDLE;
         words_left[r] <= '0;
         first_word[r] <= 1'b0;
@@ -242,7 +244,8 @@ module add_queue (
     end else begin
       for (int r = 0; r < 2; r++) begin
         if (grant[r]) begin
-          read_ptr[r] <= read_ptr[r] + 9'd1;
+          read_ptr[r] <= read_ptr_up[r];
+          read_ptr_up[r] <= read_ptr_up[r] + 9'd1;
           if (read_state[r] == READ_IDLE) begin
             read_state[r] <= READ_DESCRIPTOR;
           end else begin

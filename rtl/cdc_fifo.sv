@@ -15,7 +15,8 @@ module cdc_fifo #(
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
   output logic [4:0]       rd_count,
-  output logic             rd_in_reset
+  output logic             rd_in_reset,
+  input  logic             scan_en
 );
 
   // pointers count modulo 2*DEPTH with an offset of 16-DEPTH, so their gray
@@ -34,6 +35,7 @@ module cdc_fifo #(
   logic [4:0]            wr_ptr;
   logic [4:0]            wr_ptr_next;
   logic [4:0]            wr_gray;
+  logic [4:0]            wr_full_gray;
   logic [ADDR_WIDTH-1:0] wr_addr;
   logic [4:0]            wr_rd_gray;
   logic [4:0]            wr_rd_ptr;
@@ -98,25 +100,47 @@ module cdc_fifo #(
   assign wr_ptr_next = (wr_ptr == LAST) ? FIRST : wr_ptr + 5'd1;
   assign wr_push = wr_valid & wr_ready;
 
+  // the read pointer at which the FIFO is full, DEPTH behind the write
+  // pointer, is kept as a Gray code beside it, so room is one compare of
+  // two registers and not a decode of the synchronized pointer
+  function automatic logic [4:0] full_gray(input logic [4:0] pointer);
+    logic [4:0] behind;
+    behind = pointer[4] ? pointer - 5'(DEPTH) : pointer + 5'(DEPTH);
+    return behind ^ (behind >> 1);
+  endfunction
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr <= FIRST;
       wr_gray <= FIRST_GRAY;
+      wr_full_gray <= full_gray(FIRST);
       wr_addr <= '0;
     end else if (!wr_both) begin
       wr_ptr <= FIRST;
       wr_gray <= FIRST_GRAY;
+      wr_full_gray <= full_gray(FIRST);
       wr_addr <= '0;
     end else if (wr_push) begin
       wr_ptr <= wr_ptr_next;
       wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+      wr_full_gray <= full_gray(wr_ptr_next);
       wr_addr <= (wr_addr == ADDR_WIDTH'(DEPTH - 1)) ? '0 : wr_addr + 1'b1;
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_addr] <= wr_data;
+  // storage, one clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk     (wr_clk),
+      .en      (wr_push & (wr_addr == ADDR_WIDTH'(i))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[i] <= wr_data;
     end
   end
 
@@ -139,7 +163,7 @@ module cdc_fifo #(
   assign wr_diff = {1'b0, wr_ptr} - {1'b0, wr_rd_ptr};
   assign wr_level = wr_diff[5] ? 5'(wr_diff + SPAN) : wr_diff[4:0];
   assign wr_count = wr_open ? wr_level : 5'd0;
-  assign wr_ready = wr_open & (wr_level < 5'(DEPTH));
+  assign wr_ready = wr_open & (wr_rd_gray != wr_full_gray);
 
   // read side
   assign rd_ptr_next = (rd_ptr == LAST) ? FIRST : rd_ptr + 5'd1;

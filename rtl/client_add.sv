@@ -307,7 +307,7 @@ module client_add
       carry <= in_data[23:0];
     end
     if (state == STATE_HEADER0) begin
-      hec <= crc16_word(crc16_word(HEC_INIT, header_word0), header_word1);
+      hec <= crc16_header_flat(header_word0, header_word1);
     end
   end
 

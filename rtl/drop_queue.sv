@@ -52,6 +52,7 @@ module drop_queue (
   logic [1:0]  in_ready;
   logic [69:0] buffer [2][2];
   logic [1:0]  buffer_head;
+  logic [5:0]  head_flags [2];
   logic [1:0]  buffer_count [2];
   logic [1:0]  push;
   logic [1:0]  pop;
@@ -145,7 +146,8 @@ module drop_queue (
     assign in_ready[r] = up & (buffer_count[r] != 2'd2);
     assign push[r] = in_valid[r] & in_ready[r];
     assign head_present[r] = (buffer_count[r] != 2'd0);
-    assign {head_err[r], head_size[r], head_eof[r], head_sof[r], head_data[r]} = buffer[r][buffer_head[r]];
+    assign head_data[r] = buffer[r][buffer_head[r]][63:0];
+    assign {head_err[r], head_size[r], head_eof[r], head_sof[r]} = head_flags[r];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -162,6 +164,15 @@ module drop_queue (
     always_ff @(posedge clk) begin
       if (push[r]) begin
         buffer[r][buffer_head[r] ^ buffer_count[r][0]] <= in_word[r];
+      end
+    end
+
+    // the head's flags are kept apart, so the room check starts at a register
+    always_ff @(posedge clk) begin
+      if (pop[r]) begin
+        head_flags[r] <= buffer_count[r][1] ? buffer[r][~buffer_head[r]][69:64] : in_word[r][69:64];
+      end else if (push[r] && buffer_count[r] == 2'd0) begin
+        head_flags[r] <= in_word[r][69:64];
       end
     end
 

@@ -175,10 +175,15 @@ module egress_select #(
   // works from a registered count that includes the last cycle's write. That
   // count never reads below the FIFO's own, so a held word it sees room for
   // is taken in this cycle.
-  assign room_sure = (count_seen < 6'(DEPTH)) & ~txf_reset;
-  assign txf_accept = txf_hold & txf_ready & ~txf_reset;
+  // The FIFO's reset flag is registered too. It rises asynchronously to this
+  // clock, so acting one cycle later is the same as a reset one cycle later,
+  // and the FIFO takes nothing while it is closed.
+  logic txf_closed;
+
+  assign room_sure = (count_seen < 6'(DEPTH)) & ~txf_closed;
+  assign txf_accept = txf_hold & txf_ready & ~txf_closed;
   assign wrap_accept = wrap_hold & (~out_sof | wrap_commit);
-  assign out_cut = txf_hold & txf_reset;
+  assign out_cut = txf_hold & txf_closed;
   assign out_free = (~txf_hold & ~wrap_hold) | (txf_hold & room_sure) | wrap_accept | out_cut;
 
   // pacing of queued frames
@@ -246,7 +251,7 @@ module egress_select #(
   assign mode = open ? state : request;
   assign retarget = open & (dest == DEST_WRAP) & wrap_hold & out_sof & ~wrap_commit & (request != STATE_FORWARD);
   assign take_wrap = ~open & ready_d2 & wrap_sof;
-  assign cut_now = txf_reset & open & (dest == DEST_TXF);
+  assign cut_now = txf_closed & open & (dest == DEST_TXF);
 
   // The wrap grant admits a first word two cycles later. It is worked out
   // from registers and the wrap input only, and a frame of this egress does
@@ -263,8 +268,8 @@ module egress_select #(
   assign wrap_word = take_wrap | (open & (source == SOURCE_WRAP) & wrp_in_valid);
   assign wrap_level = txf_level + 7'(wrap_word) + 7'(auth_d0) + 7'(auth_d1);
   assign wrap_open_next = open ? ((source == SOURCE_WRAP) & ~(wrp_in_valid & wrp_in_eof)) : (take_wrap & ~wrp_in_eof);
-  assign wrap_drop_next = open ? ((dest == DEST_NONE) | cut_now) : ~((request == STATE_OFF) & ~txf_reset & out_free);
-  assign grant_own = ~open & (request == STATE_OFF) & ~txf_reset & ((txf_level + 7'(auth_d0) + 7'(auth_d1)) <= PACE_LIMIT)
+  assign wrap_drop_next = open ? ((dest == DEST_NONE) | cut_now) : ~((request == STATE_OFF) & ~txf_closed & out_free);
+  assign grant_own = ~open & (request == STATE_OFF) & ~txf_closed & ((txf_level + 7'(auth_d0) + 7'(auth_d1)) <= PACE_LIMIT)
                      & (last_wrap ? ~own_pending : wrap_waiting);
   assign grant_next = grant_own & ~take_wrap;
 
@@ -288,7 +293,7 @@ module egress_select #(
     if (!open && trs_valid && trs_sof && class_a && ptq_empty && !own_block) begin
       case (mode)
         STATE_OFF: begin
-          cut_take = out_free & ~txf_reset & burst_room;
+          cut_take = out_free & ~txf_closed & burst_room;
           cut_dest = DEST_TXF;
         end
         STATE_FORWARD: begin
@@ -326,7 +331,7 @@ module egress_select #(
     if (!open && queue_found && !cut_take && !own_block) begin
       case (mode)
         STATE_OFF: begin
-          queue_take = pace_ok & out_free & ~txf_reset;
+          queue_take = pace_ok & out_free & ~txf_closed;
           queue_dest = DEST_TXF;
         end
         STATE_FORWARD: begin
@@ -348,7 +353,7 @@ module egress_select #(
     start_dest = queue_dest;
     if (take_wrap) begin
       start_source = SOURCE_WRAP;
-      start_dest = (mode == STATE_OFF && !txf_reset && out_free) ? DEST_TXF : DEST_NONE;
+      start_dest = (mode == STATE_OFF && !txf_closed && out_free) ? DEST_TXF : DEST_NONE;
     end else if (cut_take) begin
       start_source = SOURCE_CUT;
       start_dest = cut_dest;
@@ -551,6 +556,7 @@ module egress_select #(
       sof_age <= 1'b0;
       wrap_waiting <= 1'b0;
       count_seen <= 6'd0;
+      txf_closed <= 1'b1;
       wrap_grant <= 1'b0;
       wrap_commit <= 1'b0;
       ready_d0 <= 1'b0;
@@ -575,6 +581,7 @@ module egress_select #(
       sof_age <= wrap_accept & out_sof;
       wrap_waiting <= wrap_sof & ~take_wrap & ~open;
       count_seen <= 6'(txf_count) + 6'(txf_accept);
+      txf_closed <= txf_reset;
       wrap_grant <= wrp_out_ready;
       wrap_commit <= wrap_grant;
       ready_d0 <= ready_next;

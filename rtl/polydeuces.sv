@@ -34,7 +34,7 @@ module polydeuces (
   input  wire        test_mode
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 6;
 
   // pad side nets
   logic       east_rx_clk_p2c;
@@ -167,8 +167,7 @@ module polydeuces (
   sg13g2_IOPadIn u_pad_span_degrade_east (.pad(span_degrade_east), .p2c(span_degrade_east_p2c));
   sg13g2_IOPadIn u_pad_span_degrade_west (.pad(span_degrade_west), .p2c(span_degrade_west_p2c));
   sg13g2_IOPadOut16mA u_pad_irq_n (.pad(irq_n), .c2p(irq_n_c2p));
-  // scan_en has no load until the flow inserts the scan flops, so its pad is kept
-  (* keep *) sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(scan_en_p2c));
+  sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(scan_en_p2c));
   sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(test_mode_p2c));
 
   // clocks
@@ -176,6 +175,7 @@ module polydeuces (
   logic east_rx_clk_root;
   logic west_rx_clk_root;
   logic add_clk_root;
+  logic spi_sck_root;
 
   clock_mux u_clkmux_line (
     .clk_func (line_clk_p2c),
@@ -203,6 +203,13 @@ module polydeuces (
     .clk_test (core_clk_p2c),
     .sel_test (test_mode_p2c),
     .clk_out  (add_clk_root)
+  );
+
+  clock_mux u_clkmux_spi (
+    .clk_func (spi_sck_p2c),
+    .clk_test (core_clk_p2c),
+    .sel_test (test_mode_p2c),
+    .clk_out  (spi_sck_root)
   );
 
   // forwarded transmit clocks leave with their data from the line clock root
@@ -360,7 +367,8 @@ module polydeuces (
     .rd_ready    (rxf_west_ready),
     .rd_data     (rxf_west_word),
     .rd_count    (rxf_west_count),
-    .rd_in_reset (rxf_west_reset)
+    .rd_in_reset (rxf_west_reset),
+    .scan_en     (scan_en_p2c)
   );
 
   // east receive
@@ -400,7 +408,8 @@ module polydeuces (
     .rd_ready    (rxf_east_ready),
     .rd_data     (rxf_east_word),
     .rd_count    (rxf_east_count),
-    .rd_in_reset (rxf_east_reset)
+    .rd_in_reset (rxf_east_reset),
+    .scan_en     (scan_en_p2c)
   );
 
   // client add receive
@@ -440,7 +449,8 @@ module polydeuces (
     .rd_ready    (addf_ready),
     .rd_data     (addf_word),
     .rd_count    (),
-    .rd_in_reset (addf_reset)
+    .rd_in_reset (addf_reset),
+    .scan_en     (scan_en_p2c)
   );
 
   // west transmit
@@ -461,7 +471,8 @@ module polydeuces (
     .rd_ready    (tx_west_ready),
     .rd_data     (tx_west_word),
     .rd_count    (),
-    .rd_in_reset (tx_west_closed)
+    .rd_in_reset (tx_west_closed),
+    .scan_en     (scan_en_p2c)
   );
 
   line_tx u_tx_west (
@@ -497,7 +508,8 @@ module polydeuces (
     .rd_ready    (tx_east_ready),
     .rd_data     (tx_east_word),
     .rd_count    (),
-    .rd_in_reset (tx_east_closed)
+    .rd_in_reset (tx_east_closed),
+    .scan_en     (scan_en_p2c)
   );
 
   line_tx u_tx_east (
@@ -533,7 +545,8 @@ module polydeuces (
     .rd_ready    (tx_drop_ready),
     .rd_data     (tx_drop_word),
     .rd_count    (),
-    .rd_in_reset (tx_drop_closed)
+    .rd_in_reset (tx_drop_closed),
+    .scan_en     (scan_en_p2c)
   );
 
   line_tx u_tx_drop (
@@ -1057,7 +1070,8 @@ module polydeuces (
 
   spi_slave u_spi (
     .rst_n       (rst_n_p2c),
-    .spi_sck     (spi_sck_p2c),
+    .test_mode   (test_mode_p2c),
+    .spi_sck     (spi_sck_root),
     .spi_cs_n    (spi_cs_n_p2c),
     .spi_mosi    (spi_mosi_p2c),
     .spi_miso    (spi_miso_c2p),

@@ -252,9 +252,36 @@ module reg_file (
   // read mux
   assign prot_status = {prot_request_pending, prot_wrap_state_west, prot_wrap_state_east, prot_degrade[1], prot_degrade[0], prot_span_fail[1], prot_span_fail[0]};
 
+  // The read multiplexer has two registered levels. The counters are picked
+  // within groups of eight every cycle (host_addr holds between requests,
+  // so the pick at the read edge is the one used), and the group or any
+  // other register one cycle later, which the SPI transfer leaves ample
+  // time for.
+  logic [3:0][31:0] read_group;
+  logic [7:0]       read_addr;
+  logic             read_pending;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      read_group[g] <= ringlet_count[{2'(g), host_addr[2:0]}];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= host_read;
+      if (host_read) begin
+        read_addr <= host_addr;
+      end
+    end
+  end
+
   always_comb begin
     read_value = '0;
-    case (host_addr)
+    case (read_addr)
       ADDR_ID: read_value = CHIP_ID;
       ADDR_CONTROL: read_value[4:0] = control;
       ADDR_MAC_LO: read_value = cfg_mac[31:0];
@@ -271,11 +298,11 @@ module reg_file (
       ADDR_STEER_DATA_HI: read_value = steer_wdata[63:32];
       ADDR_STEER_CMD: read_value[0] = steer_pending;
       default: begin
-        if (host_addr[7:5] == 3'b001) begin
-          read_value = ringlet_count[host_addr[4:0]];
+        if (read_addr[7:5] == 3'b001) begin
+          read_value = read_group[read_addr[4:3]];
         end
-        if (host_addr[7:2] == 6'b010000) begin
-          read_value = client_count[host_addr[1:0]];
+        if (read_addr[7:2] == 6'b010000) begin
+          read_value = client_count[read_addr[1:0]];
         end
       end
     endcase
@@ -287,8 +314,8 @@ module reg_file (
       host_rdata <= '0;
       host_rvalid <= 1'b0;
     end else begin
-      host_rvalid <= host_read;
-      if (host_read) begin
+      host_rvalid <= read_pending;
+      if (read_pending) begin
         host_rdata <= read_value;
       end
     end

@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan controls every flop reset from the pin
-  assign rst_out_n = test_mode ? rst_in_n : synced;
+  // The test bypass is the kit mux cell, because a synthesized mux may add a consensus term that
+  // lets the raw reset past the synchronizer in functional mode too.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (synced),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

@@ -1,5 +1,5 @@
 module rpr_span #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 6
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -109,6 +109,26 @@ module rpr_span #(
   // scan chains are stitched after synthesis
   assign scan_out = 2'b00;
 
+  // Both resets are released again by flops inside the partition, so the
+  // release reaches the partition's own reset tree from a register beside it
+  // and not across the die. The release comes two cycles after the pin's.
+  logic span_rst_n;
+  logic span_bist_rst_n;
+
+  reset_sync u_rst_span (
+    .clk       (core_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (span_rst_n)
+  );
+
+  reset_sync u_rst_bist (
+    .clk       (core_clk),
+    .rst_in_n  (bist_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (span_bist_rst_n)
+  );
+
   // receive and transit
   logic [63:0] rx_data;
   logic        rx_sof;
@@ -124,7 +144,7 @@ module rpr_span #(
 
   rx_unit u_rx (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (span_rst_n),
     .rxf_data       (rxf_data),
     .rxf_sof        (rxf_sof),
     .rxf_eof        (rxf_eof),
@@ -163,7 +183,7 @@ module rpr_span #(
 
   transit_unit u_transit (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (span_rst_n),
     .rx_data         (rx_data),
     .rx_sof          (rx_sof),
     .rx_eof          (rx_eof),
@@ -193,8 +213,8 @@ module rpr_span #(
   logic        transit_err;
   logic        transit_valid;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge span_rst_n) begin
+    if (!span_rst_n) begin
       transit_valid <= 1'b0;
     end else begin
       transit_valid <= trs_in_valid;
@@ -212,8 +232,8 @@ module rpr_span #(
   // configuration register
   logic [7:0] stq_threshold;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge span_rst_n) begin
+    if (!span_rst_n) begin
       stq_threshold <= 8'h20;
     end else begin
       stq_threshold <= cfg_stq_threshold;
@@ -231,8 +251,8 @@ module rpr_span #(
   logic       bist_cmp_q;
   logic       bist_clear_q;
 
-  always_ff @(posedge core_clk or negedge bist_rst_n) begin
-    if (!bist_rst_n) begin
+  always_ff @(posedge core_clk or negedge span_bist_rst_n) begin
+    if (!span_bist_rst_n) begin
       bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
@@ -277,7 +297,7 @@ module rpr_span #(
 
   primary_queue u_ptq (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (span_rst_n),
     .wr_data     (transit_data),
     .wr_sof      (transit_sof),
     .wr_eof      (transit_eof),
@@ -293,7 +313,7 @@ module rpr_span #(
     .rd_ready    (ptq_ready),
     .empty       (ptq_empty),
     .evt_full    (evt_ptq_full),
-    .bist_rst_n  (bist_rst_n),
+    .bist_rst_n  (span_bist_rst_n),
     .bist_en     (bist_en_q),
     .bist_men    (bist_men_q),
     .bist_wen    (bist_wen_q),
@@ -308,7 +328,7 @@ module rpr_span #(
 
   secondary_queue u_stq (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (span_rst_n),
     .wr_data     (transit_data),
     .wr_sof      (transit_sof),
     .wr_eof      (transit_eof),
@@ -325,7 +345,7 @@ module rpr_span #(
     .threshold   (stq_threshold),
     .over        (stq_over),
     .evt_full    (evt_stq_full),
-    .bist_rst_n  (bist_rst_n),
+    .bist_rst_n  (span_bist_rst_n),
     .bist_en     (bist_en_q),
     .bist_men    (bist_men_q),
     .bist_wen    (bist_wen_q),
@@ -343,7 +363,7 @@ module rpr_span #(
     .DEPTH (DEPTH)
   ) u_egress (
     .core_clk            (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (span_rst_n),
     .trs_data            (transit_data),
     .trs_sof             (transit_sof),
     .trs_eof             (transit_eof),

@@ -88,6 +88,7 @@ module rx_unit
   logic [5:0]  start_wait;
   logic        close_pending;
   logic        fail_q;
+  logic        running;
 
   logic        pop;
   logic        enter;
@@ -157,7 +158,7 @@ module rx_unit
     room_word = drop_reserved <= 3'(DROP_DEPTH - 1);
   end
 
-  // pop control
+  // pop control, closed until the first edge after reset
   always_comb begin
     pop = 1'b0;
     enter = 1'b0;
@@ -167,7 +168,7 @@ module rx_unit
     state_next = state;
     case (state)
       IDLE: begin
-        if (rxf_valid && !rxf_reset) begin
+        if (rxf_valid && !rxf_reset && running) begin
           if (!rxf_sof) begin
             pop = 1'b1;
           end else if (room_frame && (rxf_eof || rxf_count >= 5'd3 || start_wait == START_WAIT)) begin
@@ -229,7 +230,9 @@ module rx_unit
       start_wait <= 6'd0;
       close_pending <= 1'b0;
       fail_q <= 1'b0;
+      running <= 1'b0;
     end else begin
+      running <= 1'b1;
       state <= state_next;
       fail_q <= prot_span_fail;
 
@@ -286,7 +289,7 @@ module rx_unit
     s2_word <= s1_word;
     s2_cut <= s1_cut;
     s2_index <= s1_index;
-    s2_fcs_term <= crc32_word8(32'h0, fcs_input);
+    s2_fcs_term <= crc32_word8_flat(32'h0, fcs_input);
 
     s3_word <= s2_word;
     s3_cut <= s2_cut;
@@ -296,11 +299,11 @@ module rx_unit
   // header check, first stage
   always_ff @(posedge core_clk) begin
     if (s1_valid && s1_index == 2'd0) begin
-      hec_crc <= crc16_word(HEC_INIT, s1_word.data);
+      hec_crc <= crc16_word_flat(HEC_INIT, s1_word.data);
       da_match <= s1_word.data[47:0] == cfg_mac;
       da_group <= s1_word.data[40];
     end else if (s1_valid && s1_index == 2'd1) begin
-      hec_crc <= crc16_word(hec_crc, s1_word.data);
+      hec_crc <= crc16_word_flat(hec_crc, s1_word.data);
       sa_match <= s1_word.data[63:16] == cfg_mac;
     end
   end
@@ -321,7 +324,7 @@ module rx_unit
     if (s2_valid && s2_index == 2'd2) begin
       fcs_crc <= FCS_HEAD ^ s2_fcs_term;
     end else if (s2_valid && s2_index == 2'd3) begin
-      fcs_crc <= crc32_word8(fcs_crc, 64'h0) ^ s2_fcs_term;
+      fcs_crc <= crc32_word8_flat(fcs_crc, 64'h0) ^ s2_fcs_term;
     end
   end
 

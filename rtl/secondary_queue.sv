@@ -78,7 +78,8 @@ module secondary_queue (
   logic [2:0]  frame_class;
   logic        writing;
   logic        dropping;
-  logic [11:0] used;
+  logic [11:0] free;
+  logic [11:0] open_free;
 
   // pending descriptors
   logic [10:0] slot_start [SLOTS];
@@ -88,8 +89,6 @@ module secondary_queue (
 
   logic        store;
   logic [10:0] store_address;
-  logic [1:0]  reserve;
-  logic [7:0]  restore;
   logic        drop_now;
   logic        push_descriptor;
   logic [10:0] pointer_next;
@@ -100,15 +99,18 @@ module secondary_queue (
   logic        writing_next;
   logic        dropping_next;
   logic [10:0] pointer_base;
-  logic [11:0] used_base;
+  logic [11:0] free_up;
+  logic [11:0] free_down;
+  logic [11:0] open_free_up;
+  logic [11:0] open_free_down;
+  logic [11:0] free_next;
+  logic [11:0] open_free_next;
   logic [10:0] length;
   logic [15:0] descriptor;
 
   always_comb begin
     store = 1'b0;
     store_address = write_pointer;
-    reserve = 2'd0;
-    restore = 8'd0;
     drop_now = 1'b0;
     push_descriptor = 1'b0;
     pointer_next = write_pointer;
@@ -119,23 +121,19 @@ module secondary_queue (
     writing_next = writing;
     dropping_next = dropping;
     pointer_base = write_pointer;
-    used_base = used;
     if (in_valid) begin
       if (in_sof) begin
         // an unterminated frame before this one is given up
         if (writing && !dropping) begin
-          restore = frame_words;
           pointer_base = frame_start;
-          used_base = used - 12'(frame_words);
         end
         start_next = pointer_base;
         class_next = in_data[55:53];
         writing_next = 1'b1;
-        if (used_base <= 12'(SIZE - 2)) begin
+        if (|open_free[11:1]) begin
           store = 1'b1;
           store_address = step(pointer_base);
           pointer_next = step(step(pointer_base));
-          reserve = 2'd2;
           frame_words_next = 8'd2;
           data_words_next = 8'd1;
           dropping_next = 1'b0;
@@ -146,15 +144,13 @@ module secondary_queue (
           dropping_next = 1'b1;
         end
       end else if (writing && !dropping) begin
-        if (used < 12'(SIZE) && data_words < 8'd202) begin
+        if (|free && data_words < 8'd202) begin
           store = 1'b1;
           pointer_next = step(write_pointer);
-          reserve = 2'd1;
           frame_words_next = frame_words + 8'd1;
           data_words_next = data_words + 8'd1;
         end else begin
           drop_now = 1'b1;
-          restore = frame_words;
           pointer_next = frame_start;
           dropping_next = 1'b1;
         end
@@ -166,7 +162,6 @@ module secondary_queue (
             push_descriptor = 1'b1;
           end else begin
             drop_now = 1'b1;
-            restore = frame_words_next;
             pointer_next = start_next;
           end
         end
@@ -214,6 +209,28 @@ module secondary_queue (
   end
 
   assign issue = ~store & ~write_descriptor & want;
+
+  // Free words are counted down rather than used words up, so the room checks
+  // above are a test of a few register bits. open_free is the count with the
+  // open frame given back, which is what a drop or a restart falls back to.
+  // The steps are added ahead and only selected late. A read never meets a
+  // store.
+  assign free_up = free + 12'd1;
+  assign free_down = free - 12'd1;
+  assign open_free_up = open_free + 12'd1;
+  assign open_free_down = open_free - 12'd2;
+
+  always_comb begin
+    if (drop_now) begin
+      free_next = issue ? open_free_up : open_free;
+    end else if (store) begin
+      free_next = in_sof ? open_free_down : free_down;
+    end else begin
+      free_next = issue ? free_up : free;
+    end
+  end
+
+  assign open_free_next = (writing_next & ~dropping_next) ? (issue ? open_free_up : open_free) : free_next;
 
   // macro ports
   logic [10:0] ram_address;
@@ -347,13 +364,15 @@ module secondary_queue (
   // occupancy
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      used <= 12'd0;
+      free <= 12'(SIZE);
+      open_free <= 12'(SIZE);
       committed <= 12'd0;
       over <= 1'b0;
     end else begin
-      used <= used + 12'(reserve) - 12'(restore) - 12'(issue);
+      free <= free_next;
+      open_free <= open_free_next;
       committed <= committed + 12'(write_descriptor) - 12'(issue & (reader == READ_IDLE));
-      over <= used > {1'b0, threshold, 3'b000};
+      over <= 13'(free) + {2'b00, threshold, 3'b000} < 13'(SIZE);
     end
   end
 

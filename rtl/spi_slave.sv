@@ -1,5 +1,6 @@
 module spi_slave (
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -34,8 +35,9 @@ module spi_slave (
   logic        ack_toggle;
 
   // no reset synchronizer here, because spi_sck runs only inside a
-  // transfer: transfer state is cleared while spi_cs_n is high
-  assign transfer_rst_n = rst_n & ~spi_cs_n;
+  // transfer: transfer state is cleared while spi_cs_n is high. In
+  // test_mode the state is reset by rst_n alone, so it can shift.
+  assign transfer_rst_n = rst_n & (~spi_cs_n | test_mode);
 
   // edge n of a transfer sees bit_count = n - 1
   assign command_edge = bit_count == 6'd15;
