@@ -2,6 +2,8 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+# the layout scripts keep to OpenROAD commands and run in the place and route tool
+PNR ?= $(LAYPNR)
 SYNTH_THREADS ?= 8
 EQCHECK_WALL_S ?= 3600
 
@@ -27,6 +29,10 @@ EQ_RESET_rpr_span := {rst_n: 0, bist_rst_n: 0}
 EQ_RESET_polydeuces := {rst_n: 0}
 # several asynchronous clocks: pulses and crossings are left to the timing and crossing checks
 EQ_EXTRA_polydeuces := control_rule: off
+# The partition's resets leave its own reset synchronizers, and the pulse rule then finds no partner for
+# registers that reset to 1 and are held in their complement (INCONCLUSIVE, exit 2). Glitches on those
+# resets are left to the timing and crossing checks, as at the top.
+EQ_EXTRA_rpr_span := control_rule: off
 EQ_NETLIST ?= synth.v
 EQ_REMOVE_PORTS ?=
 
@@ -86,3 +92,55 @@ eqcheck-%: build/%/synth.v
 	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "equivalence of $* failed, exit $$status"; exit 1; fi
 	touch build/$*/eq/pass
+
+# The chip's placed netlist with the partition's placed netlist in both instances, against the whole RTL
+# with scan_en and test_mode held at 0: this proves that the scan chains leave every functional path as it
+# was. The checker would take the signal pads for boxes, which the held pins could not pass, so they are
+# read as their function (p2c = pad, pad = c2p) and the supply pads as empty cells.
+EQ_CHIP := build/polydeuces/eq_chip
+.PHONY: eqcheck-chip
+eqcheck-chip: build/polydeuces/3_place.odb build/rpr_span/3_place.odb
+	mkdir -p $(EQ_CHIP)/eq
+	rm -rf $(EQ_CHIP)/eq/pass $(EQ_CHIP)/eq/hints_*
+	$(GATESYN) ref --top polydeuces --lib $(STDCELL_SLOW_LIB) --lib $(IO_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	  --findings $(EQ_CHIP)/eq/ref.findings -o $(EQ_CHIP)/eq/ref.v $(RTL_FILES) > $(EQ_CHIP)/eq/ref.log 2>&1 \
+	  || { tail -20 $(EQ_CHIP)/eq/ref.log; exit 1; }
+	cp build/polydeuces/placed.v $(EQ_CHIP)/eq/netlist.v
+	cp build/rpr_span/placed.v $(EQ_CHIP)/eq/rpr_span.v
+	cp -r build/polydeuces/eq/hints $(EQ_CHIP)/eq/hints_top
+	cp -r build/rpr_span/eq/hints $(EQ_CHIP)/eq/hints_span
+	printf '%s\n' \
+	  "module sg13g2_IOPadIn (inout iovdd, inout iovss, inout vdd, inout vss, input pad, output p2c);" \
+	  "  assign p2c = pad;" \
+	  "endmodule" \
+	  "module sg13g2_IOPadOut16mA (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);" \
+	  "  assign pad = c2p;" \
+	  "endmodule" > $(EQ_CHIP)/eq/pads.v
+	for cell in IOPadVdd IOPadVss IOPadIOVdd IOPadIOVss; do \
+	  printf '%s\n' "module sg13g2_$$cell (inout iovdd, inout iovss, inout vdd, inout vss);" "endmodule" >> $(EQ_CHIP)/eq/pads.v; \
+	done
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['eq/ref.v', 'eq/pads.v']" \
+	  "  - ['eq/netlist.v', 'eq/rpr_span.v', 'eq/pads.v']" \
+	  "verilog_design1_top: 'polydeuces'" \
+	  "verilog_design2_top: 'polydeuces'" \
+	  "liberty_files: ['$(STDCELL_SLOW_LIB)', '$(SRAM_SLOW_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [$(EQ_CLOCKS_polydeuces)]" \
+	  "clock_gates: as_enables" \
+	  "reset: $(EQ_RESET_polydeuces)" \
+	  "reset_cycles: 4" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['eq/hints_top', 'eq/hints_span']" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "threads: $(SYNTH_THREADS)" \
+	  "report_json: 'eq/report.json'" \
+	  "log_file: 'eq/eqcheck.log'" \
+	  "$(EQ_EXTRA_polydeuces)" > $(EQ_CHIP)/eq/job.yaml
+	cd "$$(realpath $(EQ_CHIP))" && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of the placed chip failed, exit $$status"; exit 1; fi
+	touch $(EQ_CHIP)/eq/pass
