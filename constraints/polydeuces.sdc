@@ -114,11 +114,22 @@ set_max_delay -ignore_clock_latency $core_period -to [get_ports irq_n]
 # no hold relation to any clock
 set_false_path -hold -to [get_ports irq_n]
 
-# scan data
+# scan data, once the chains are stitched
+# A scan flop takes SCD only while scan_en is 1, and case analysis holds scan_en at 0 in this mode, so D is
+# selected and no scan hop is ever captured, although the cell's checks on SCD have no condition.
+# The bench asserts scan_en and test_mode low in every functional and BIST run, and the partition's stitched
+# placed netlist is proved equivalent to its RTL with scan_en at 0; the proof of the whole placed chip is
+# not complete (see the README). The hops still keep a bound, because a chain passes a lockup latch wherever
+# it changes clock tree and so crosses clocks.
 set scan_data [get_pins -quiet */SCD]
 if {$mode ne "shift" && [llength $scan_data]} {
-  # Scan flops take SCD only while scan_en is 1, and case analysis holds it at 0 here, but their setup check on SCD has no condition.
-  set_false_path -to $scan_data
+  # one core period, as the crossings
+  set_max_delay -ignore_clock_latency $core_period -to $scan_data
+  # The chains enter through the add_data pads, whose board delay of 5.8 ns would count into that bound, so
+  # they take the add_clk period.
+  set_max_delay -ignore_clock_latency $line_period -through [get_pins {u_pad_add_data_0/p2c u_pad_add_data_1/p2c u_pad_add_data_2/p2c u_pad_add_data_3/p2c}] -to $scan_data
+  # no hold check on a pin that is never selected here, inside one clock or across clocks
+  set_false_path -hold -to $scan_data
 }
 
 # clock crossings

@@ -74,13 +74,16 @@ set_input_delay {*}$launch -min 0.1 $receive_inputs
 set_output_delay {*}$launch -max [expr {0.35 * $period}] [get_ports rxf_ready]
 set_output_delay {*}$launch -min 0.0 [get_ports rxf_ready]
 
-# The resets come from synchronizers at the top and spread through trees in here.
+# The resets come from synchronizers at the top and enter the partition's own reset synchronizers.
 set_input_delay {*}$launch -max [expr {0.5 * $period}] $reset_inputs
 set_input_delay {*}$launch -min 0.1 $reset_inputs
 
 # scan data
 set scan_data [get_pins -quiet */SCD]
 if {$mode ne "shift" && [llength $scan_data]} {
-  # Scan flops take SCD only while scan_en is 1, and case analysis holds it at 0 here, but their setup check on SCD has no condition.
+  # A scan flop takes SCD only while scan_en is 1, and case analysis holds scan_en at 0 in this mode, so D is
+  # selected and the scan hop is never captured, although the cell's setup check on SCD has no condition.
+  # Equivalence of the stitched placed netlist with the RTL, scan_en held at 0, shows every functional path
+  # unchanged by the chains.
   set_false_path -to $scan_data
 }
