@@ -1,15 +1,17 @@
 PNR ?= openroad
 FLOW_THREADS ?= 4
-FLOW_COMMON := $(addprefix flow/common/,checks.tcl macros.tcl scan.tcl)
+FLOW_COMMON := $(addprefix flow/common/,checks.tcl macros.tcl scan.tcl trees.tcl)
 PLACE_LEVELS := rpr_span polydeuces
 FLOW_LIB_DIR := build/flow/lib
 SRAM_VIEW := RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM_VIEWS := $(addprefix RM_IHPSG13_1P_512x64_c2_bm_bist_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m55C.lib)
 
 .PHONY: $(addsuffix -floorplan,$(PLACE_LEVELS)) $(addsuffix -place,$(PLACE_LEVELS)) check-targets
 
 # The SRAM's view limits A_DOUT to 6.4e-14 pF, a slip of units that no wire meets, and repairs then put
 # buffers ahead of the read registers. The flow reads a copy with the intended 0.064 pF.
-$(FLOW_LIB_DIR)/$(SRAM_VIEW): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM_VIEW)
+$(FLOW_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
 	grep -q 'max_capacitance  : "0.064"' $@
@@ -43,11 +45,15 @@ check-targets: $(foreach level,$(CHECK_LEVELS),build/$(level)/3_place.odb)
 	  grep -h -E 'TARGET|Error' build/flow/check_$${level}_$$stage.log; \
 	done; done; exit $$status
 
-# abstract and timing view of the partition, for the top
-build/rpr_span/rpr_span.lef: build/rpr_span/3_place.odb flow/rpr_span/abstract.tcl
-	cd $(CURDIR) && FLOW_OUT=$(@D) FLOW_LIB_DIR=$(FLOW_LIB_DIR) SDC=constraints/rpr_span.sdc \
-	  $(PNR) -exit -threads $(FLOW_THREADS) -log build/rpr_span/4_abstract.log flow/rpr_span/abstract.tcl > /dev/null 2>&1 \
-	  || { grep -h -E 'FLOW-FAIL|ERROR|Error' build/rpr_span/4_abstract.log | tail -5; rm -f $@; exit 1; }
+# abstract and timing views of the partition for the top, one session a corner
+build/rpr_span/rpr_span.lef: build/rpr_span/3_place.odb flow/rpr_span/abstract.tcl $(addprefix $(FLOW_LIB_DIR)/,$(SRAM_VIEWS))
+	rm -f $@
+	for corner in $(CORNERS); do \
+	  cd $(CURDIR) && FLOW_OUT=$(@D) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_CORNER=$$corner SDC=constraints/rpr_span.sdc \
+	    $(PNR) -exit -threads $(FLOW_THREADS) -log build/rpr_span/4_abstract_$$corner.log flow/rpr_span/abstract.tcl > /dev/null 2>&1 \
+	    || { grep -h -E 'FLOW-FAIL|ERROR|Error' build/rpr_span/4_abstract_$$corner.log | tail -5; rm -f $@; exit 1; }; \
+	  test -s build/rpr_span/rpr_span_$$corner.lib || { rm -f $@; exit 1; }; \
+	done
 
 # layout pictures for the run records
 PICTURE_LEFS_rpr_span := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
@@ -62,3 +68,34 @@ runs/%_place.png: build/%/3_place.odb
 	FLOW_LEVEL=$* FLOW_OUT=build/$* $(PNR) -exit -threads $(FLOW_THREADS) -log build/$*/3_place.route.log \
 	  flow/congestion.tcl > /dev/null 2>&1 || { tail -5 build/$*/3_place.route.log; exit 1; }
 	grep -E 'overflow|Total' build/$*/3_place.route.log | tail -12
+
+# The target check must fail on a layout that breaks a target: a copy of the partition's placement with the
+# second SRAM of a facing pair turned round.
+.PHONY: check-targets-selftest
+check-targets-selftest: build/rpr_span/3_place.odb
+	mkdir -p build/flow/selftest
+	sed -E 's/^(\s*- u_stq\.u_ram0\.u_macro \S+ \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;/\1 N ;/' build/rpr_span/3_place.def \
+	  > build/flow/selftest/turned_sram.def
+	! cmp -s build/rpr_span/3_place.def build/flow/selftest/turned_sram.def
+	if CHECK_LEVEL=rpr_span CHECK_DEF=build/flow/selftest/turned_sram.def openroad -no_init -exit -threads $(FLOW_THREADS) \
+	    flow/check_targets.tcl > build/flow/selftest/turned_sram.log 2>&1; then \
+	  echo "check_targets.tcl passed a layout with a turned SRAM"; exit 1; \
+	fi
+	grep 'TARGET FAIL rpr_span: u_stq.u_ram0.u_macro is R0, wanted MX' build/flow/selftest/turned_sram.log
+
+# Continuous integration of the layout, in order: the partition from synthesis to placement, which stops on
+# an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; its placed
+# netlist against the RTL; the top's placement on the partition's views; sign-off's early run on both
+# placements; the floorplan and scan targets, and the targets' own negative test. The partition's views
+# are made ahead of the top, whose synthesis reads the timing view when it exists.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) synth-rpr_span
+	$(MAKE) rpr_span-place
+	$(MAKE) eqcheck-rpr_span EQ_NETLIST=placed.v EQ_REMOVE_PORTS=scan_out
+	$(MAKE) build/rpr_span/rpr_span.lef
+	$(MAKE) polydeuces-place
+	signoff run signoff/rpr_span.toml --early build/rpr_span/3_place.def --out build/signoff/rpr_span.early
+	signoff run signoff/polydeuces.toml --early build/polydeuces/3_place.def --out build/signoff/polydeuces.early
+	$(MAKE) check-targets
+	$(MAKE) check-targets-selftest

@@ -49,15 +49,41 @@ proc report_placed {prefix} {
   report_design_area >> $prefix.slack.rpt
 }
 
-# The placed design: no unconstrained endpoint, a legal placement, blocks inside the core on the
-# manufacturing grid and apart, every supply pin joined.
-proc check_placed {} {
+# check_setup lists a forwarded clock's output port as an output without a delay, although it carries the
+# generated clock that its data outputs are timed against. Such ports are left out, every other entry fails.
+proc check_timing_setup {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   utl::teeStringBegin
   check_setup -verbose
   set log [utl::teeStringEnd]
-  if {[regexp -line {^(Warning|\[WARNING STA-[0-9]+\]).*$} $log line]} {
-    flow_fail "timing setup: $line"
+  set warning ""
+  set listed 0
+  foreach line [concat [split $log "\n"] [list "Warning: end"]] {
+    if {[regexp {^(Warning|\[WARNING STA-[0-9]+\])} $line]} {
+      if {$warning ne "" && $listed == 0} {
+        flow_fail "timing setup: $warning"
+      }
+      set warning $line
+      set listed 0
+    } elseif {$warning ne "" && [regexp {^\s+(\S+)} $line -> name]} {
+      if {$name ni $clock_ports} {
+        flow_fail "timing setup: $warning ($name)"
+      }
+      incr listed
+    }
   }
+}
+
+# The placed design: no unconstrained endpoint, a legal placement, blocks inside the core on the
+# manufacturing grid and apart, every supply pin joined.
+proc check_placed {} {
+  check_timing_setup
   if {[catch {check_placement -verbose} message]} {
     flow_fail "placement: $message"
   }

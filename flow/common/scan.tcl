@@ -197,6 +197,29 @@ proc top_scan_segments {flops count band core_root} {
   return $segments
 }
 
+# A synchronizer's first stage (names matching pattern) may feed only its second stage in functional mode,
+# and a lockup latch's data input is such a load. Where one would stand last before a change of clock tree,
+# or at the segment's end, it trades places with the nearest earlier flop of its tree that is no first stage.
+proc first_stages_off_changes {segment pattern} {
+  set roots [lmap inst $segment { clock_root $inst }]
+  set last [expr {[llength $segment] - 1}]
+  for {set i 0} {$i <= $last} {incr i} {
+    set inst [lindex $segment $i]
+    if {![string match $pattern [$inst getName]]} continue
+    if {$i < $last && [lindex $roots $i] eq [lindex $roots [expr {$i + 1}]]} continue
+    for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $roots $j] eq [lindex $roots $i]} {incr j -1} {
+      if {![string match $pattern [[lindex $segment $j] getName]]} break
+    }
+    if {$j < 0 || [lindex $roots $j] ne [lindex $roots $i]} {
+      flow_fail "no flop of the tree of [$inst getName] can take its place before a change of clock tree"
+    }
+    set other [lindex $segment $j]
+    lset segment $j $inst
+    lset segment $i $other
+  }
+  return $segment
+}
+
 # Joins each top segment from its input net to a partition's scan input pin (ends: {instance pin}, clocked
 # from block_root), with a lockup latch wherever the chain changes clock tree. Returns the segment lengths and the latch count.
 proc stitch_top_segments {segments starts ends lockup_master block_root} {
@@ -207,6 +230,7 @@ proc stitch_top_segments {segments starts ends lockup_master block_root} {
   set lengths {}
   set latches 0
   foreach segment $segments start $starts end $ends {
+    set segment [first_stages_off_changes $segment $::first_stage_pattern]
     set previous $start
     set previous_root ""
     set previous_clock ""

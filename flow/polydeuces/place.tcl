@@ -2,6 +2,7 @@ set stage place
 set previous_stage 2_pdn
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common trees.tcl]
 
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
@@ -21,12 +22,26 @@ puts "scan: top segments of $lengths flops, $latches lockup latches"
 
 # placement with timing, then repair
 global_placement -density $place_density -timing_driven -skip_io
+
+# Each domain's reset leaves its synchronizer's bypass multiplexer for up to thousands of registers, and
+# the design repair would string its buffers into a chain. Each gets a tree by location instead.
+foreach driver $reset_drivers {
+  set net [spread_net [[[[ord::get_db_block] findInst $driver] findITerm X] getNet]]
+  set buffers [buffer_tree $net $reset_buffer $reset_fanout reset_tree_[string map {. _} $driver]]
+  puts "reset: [$net getName] gets a tree of $buffers buffers"
+}
 estimate_parasitics -placement
 # The scan enable is held at 0 by case analysis, which repairs leave alone. It is freed for the repair,
 # so that it gets a buffer tree, and held again for timing.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Setup repair on the placed wires, ahead of the clock tree. Wide enables such as a FIFO's full flag into
+# its 560 storage registers are left on small drivers by the design repair alone.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -2,11 +2,12 @@ set design polydeuces
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # floorplan
-# The core of 2,340 um holds the synthesized and scan-swapped cells and the eleven SRAMs at 52% of its area
-# less the keep-out, and the pad ring alone would need less. From the die edge to the core there are 70 um to
-# the seal ring, the 70 um bond pads, the 180 um pad cells and 30 um for the core ring.
-set die_area {0 0 3040 3040}
-set core_area {350.4 351.54 2689.92 2687.58}
+# The core of 2,285 um holds the synthesized and scan-swapped cells and the eleven SRAMs (about 2,685,000 um2
+# at FIFO depth 6) at 52% of its area less the keep-out, and the pad ring alone would need less (2,640 um of
+# die). From the die edge to the core there are 70 um to the seal ring, the 70 um bond pads, the 180 um pad
+# cells and 30 um for the core ring.
+set die_area {0 0 2986 2986}
+set core_area {350.4 351.54 2635.68 2634.66}
 set keepout_size 250
 set north_strip 300
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -17,8 +18,8 @@ set utilization_range {50 55}
 # Partitions under the north strip, either side of the 120 um central channel. The east copy is mirrored so
 # that both outer edges face their pads. Origins lie on the Metal2 and Metal3 track grid.
 set macro_places {
-  u_span_west                      559.68  1264.62 R0
-  u_span_east                      1579.68 1264.62 MY
+  u_span_west                      532.32  1211.70 R0
+  u_span_east                      1552.32 1211.70 MY
   u_drop_queue.u_ram.u_macro       360.0   351.54  MX
   u_add_queue.u_ram.u_macro        1164.48 351.54  MX
   u_client_add.u_steer_ram.u_macro 1164.48 602.88  R0
@@ -29,7 +30,7 @@ set macro_places {
 # only them. The columns and the south strip fill from their pads and SRAMs without a region: the line units
 # and FIFOs of a span (128,000 um2) do not fit a 200 um column at the placement density.
 set regions {
-  north_strip {350.4 2399.62 2429.92 2687.58} {u_spi.* u_regs.* u_protection.* u_mbist.* u_rst_core.* u_rst_core_dp.*}
+  north_strip {350.4 2346.70 2375.68 2634.66} {u_spi.* u_regs.* u_protection.* u_mbist.* u_rst_core.* u_rst_core_dp.*}
 }
 
 # pad ring, each edge in the order of the data flow (south and north from west to east, east and west from
@@ -66,6 +67,10 @@ set pdn_metal5_pitch 12.0
 
 # placement
 set signal_layers Metal2-Metal5
+# reset trees, within the cells' fanout limit of 8
+set reset_drivers {u_rst_core.u_bypass u_rst_core_dp.u_bypass u_rst_line.u_bypass u_rst_east_rx.u_bypass u_rst_west_rx.u_bypass u_rst_add.u_bypass}
+set reset_buffer sg13g2_buf_4
+set reset_fanout 8
 set place_density 0.55
 set scan_band 40.0
 set scan_chains 4
@@ -76,3 +81,5 @@ set scan_flop_map {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set lockup_master sg13g2_dllrq_1
+# synchronizer first stages, which no change of clock tree may follow on a chain
+set first_stage_pattern {*.meta*}

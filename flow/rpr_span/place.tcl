@@ -20,6 +20,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+
+# Setup repair on the placed wires, ahead of the clock tree. Wide enables such as a FIFO's full flag into
+# its 560 storage registers are left on small drivers by the design repair alone.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 global_connect
 estimate_parasitics -placement
 

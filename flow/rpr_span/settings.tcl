@@ -1,6 +1,13 @@
 set design rpr_span
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
+# corners: standard cell and SRAM views (the kit's fast SRAM view is at -55 C)
+set corner_views {
+  slow_1p08V_125C {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
+  typ_1p20V_25C   {sg13g2_stdcell_typ_1p20V_25C   RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C}
+  fast_1p32V_m40C {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+}
+
 # floorplan
 # Sized from the scan-swapped netlist: about 218,000 um2 of cells over the 399,000 um2 outside the four
 # SRAMs, 55% at the start. The pair channels are 90 um, since each carries about 700 SRAM pins on Metal2.

@@ -2,12 +2,14 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
 set out $::env(FLOW_OUT)
 
-# libraries, slow corner
+# libraries, one corner a session, the slow one unless the stage names another
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow_1p08V_125C"}]
+lassign [dict get $corner_views $corner] stdcell_view sram_view
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram_master.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(FLOW_LIB_DIR)/${sram_master}_slow_1p08V_125C.lib
+read_liberty $platform/lib/$stdcell_view.lib
+read_liberty $::env(FLOW_LIB_DIR)/$sram_view.lib
 
 # design, from the netlist or the last stage
 if {$stage eq "floorplan"} {
