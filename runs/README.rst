@@ -10,22 +10,27 @@ Utilization is that of the floorplan before repairs (at the top: all cells and t
 the core less the keep-out). The netlists changed between runs as the RTL did, so each record names
 the cell count it was made with.
 
-=====================================  ==========  =====  ========  =======  =======  ========  ========  ======
-Record                                 Level       Stage  WNS ns    TNS ns   Hold ns  Overflow  Area um2  Util %
-=====================================  ==========  =====  ========  =======  =======  ========  ========  ======
-``synthesis.rst``                      both        synth  see file
-``rpr_span_pins_and_scan.rst`` (A)     rpr_span    place  -0.55     -13.44   -0.57    not run   238,816   55.0
-``rpr_span_pins_and_scan.rst`` (B)     rpr_span    place  -0.08     -0.27    -0.55    not run   240,210   55.0
-``rpr_span_read_registers.rst``        rpr_span    place  -0.01     -0.03    -0.56    23,485    238,082   55.0
-``rpr_span_channels.rst`` (D)          rpr_span    place  -0.36     -4.73    -0.56    17,595    239,529   48.4
-``rpr_span_channels.rst`` (E)          rpr_span    place  -0.60     -24.43   -0.56    18,441    238,069   55.0
-``rpr_span_channels.rst`` (F)          rpr_span    place  -0.32     -5.26    -0.54    15,409    239,849   55.7
-``rpr_span_fifo_status_pins.rst`` (G)  rpr_span    place  -0.65     -21.05   -0.57    17,196    239,034   55.3
-``rpr_span_fifo_status_pins.rst`` (H)  rpr_span    place  -0.03     -0.03    -0.58    15,694    238,337   55.3
-``polydeuces_place.rst`` (1)           polydeuces  place  -3.92     -7.62    -0.54    13,947    767,990   51.9
-``polydeuces_place.rst`` (2)           polydeuces  place  -3.59     -537.02  -0.58    21,129    772,975   52.2
-``polydeuces_place.rst`` (3)           polydeuces  place  -2.40     -46.40   -0.60    22,410    771,523   52.1
-=====================================  ==========  =====  ========  =======  =======  ========  ========  ======
+=============================================  ==========  =====  ========  =======  =======  ========  ========  ======
+Record                                         Level       Stage  WNS ns    TNS ns   Hold ns  Overflow  Area um2  Util %
+=============================================  ==========  =====  ========  =======  =======  ========  ========  ======
+``synthesis.rst``                              both        synth  see file
+``rpr_span_pins_and_scan.rst`` (A)             rpr_span    place  -0.55     -13.44   -0.57    not run   238,816   55.0
+``rpr_span_pins_and_scan.rst`` (B)             rpr_span    place  -0.08     -0.27    -0.55    not run   240,210   55.0
+``rpr_span_read_registers.rst``                rpr_span    place  -0.01     -0.03    -0.56    23,485    238,082   55.0
+``rpr_span_channels.rst`` (D)                  rpr_span    place  -0.36     -4.73    -0.56    17,595    239,529   48.4
+``rpr_span_channels.rst`` (E)                  rpr_span    place  -0.60     -24.43   -0.56    18,441    238,069   55.0
+``rpr_span_channels.rst`` (F)                  rpr_span    place  -0.32     -5.26    -0.54    15,409    239,849   55.7
+``rpr_span_fifo_status_pins.rst`` (G)          rpr_span    place  -0.65     -21.05   -0.57    17,196    239,034   55.3
+``rpr_span_fifo_status_pins.rst`` (H)          rpr_span    place  -0.03     -0.03    -0.58    15,694    238,337   55.3
+``polydeuces_place.rst`` (1)                   polydeuces  place  -3.92     -7.62    -0.54    13,947    767,990   51.9
+``polydeuces_place.rst`` (2)                   polydeuces  place  -3.59     -537.02  -0.58    21,129    772,975   52.2
+``polydeuces_place.rst`` (3)                   polydeuces  place  -2.40     -46.40   -0.60    22,410    771,523   52.1
+``polydeuces_constraints_and_resets.rst``      polydeuces  place  +0.37     0.00     -0.61    not run   see file  52.1
+``placement_timing_repair.rst``                rpr_span    place  +0.42     0.00     -0.58    not run   see file  55.3
+``placement_timing_repair.rst``                polydeuces  place  +0.27     0.00     -0.59    not run   see file  52.1
+=============================================  ==========  =====  ========  =======  =======  ========  ========  ======
+
+Hold in the last two rows is after the few hold buffers that the setup repair adds.
 
 The layout of the last run of each level is shown in ``rpr_span_place.png`` and
 ``polydeuces_place.png``.
