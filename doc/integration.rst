@@ -2,7 +2,7 @@ Polydeuces-RPR integration notes
 ================================
 
 Polydeuces-RPR is delivered as a complete chip with its pad ring, for a 100-lead QFP. The die is
-3,040 um square with 89 pads (75 signal, 14 supply). Its functional behaviour at the pins is given in
+2,986 um square with 89 pads (75 signal, 14 supply). Its functional behaviour at the pins is given in
 *Polydeuces-RPR interface*, and its structure, floorplan and budgets in *Polydeuces-RPR
 specification*.
 
@@ -121,10 +121,17 @@ chains enter on ``add_data[3:0]`` (chain n on bit n) and leave on ``drop_data[3:
 be held high during shift and capture unless a pattern tests it. The SRAMs are not in the chains and
 are tested by BIST.
 
-.. note::
+================ ============ ============== ================
+Chain            Top flops    Partition      Length
+================ ============ ============== ================
+0                1,737        1,160 (west)   2,897
+1                1,738        1,161 (west)   2,899
+2                1,737        1,160 (east)   2,897
+3                1,738        1,161 (east)   2,899
+================ ============ ============== ================
 
-   The chain lengths, the scan flop count and the pattern count of the final netlist are entered
-   here from the scan insertion and pattern runs.
+These lengths are those of the placed netlist, with 8 lockup latches. No test pattern set has been
+generated yet, so no pattern count or fault coverage is given.
 
 Hand-off views
 --------------

@@ -36,6 +36,7 @@ Unit                Level    SRAMs Function
 ``line_tx`` x3      top            words to bytes in the line clock (east, west, drop)
 ``cdc_fifo`` x6     top            Gray-pointer clock-crossing FIFO, ``DEPTH`` entries of 70 bits
 ``client_add``      top      1     steering lookup, ring header build, HEC
+``add_admission``   top            ``add_ready``, admission of one client frame at a time
 ``add_queue``       top      1     add frames, one 256-word half per ringlet
 ``drop_queue``      top      1     drop copies, one 256-word half per ringlet
 ``protection``      top            span status, wrap states, interrupt sources
@@ -49,10 +50,11 @@ levels, against a target of about 32,000. SRAMs, clock gates, synchronizers, clo
 synchronizers stand behind the wrappers ``sram_512x64``, ``clock_gate``, ``sync_2ff``, ``clock_mux``
 and ``reset_sync``.
 
-.. note::
-
-   First-synthesis cell counts per level, the chosen FIFO depth and the resulting total are entered
-   here once the synthesis at RTL freeze has been run.
+Synthesis gives 8,632 cells for the partition and 24,751 for the top's own logic, pads and SRAMs,
+42,013 over both levels, at a FIFO depth of 6 (*Synthesis* run record, at the chosen depth). Each FIFO
+entry adds about 280 cells to each of the six FIFOs, so 6, the smallest depth that the requirements
+allow, comes nearest the plan. The excess over the plan lies at the top, mostly in the register file
+and its counters.
 
 Data flow
 ---------
@@ -165,7 +167,7 @@ three words, which covers the two cycles that the PTQ's empty flag lags a write.
 FIFO depth and pacing
 ---------------------
 
-The clock-crossing FIFOs are ``DEPTH`` entries deep, 8 in the RTL and 6 to 16 by the requirements.
+The clock-crossing FIFOs are ``DEPTH`` entries deep, 6 to 16 by the requirements and 6 in this design.
 The core writes a transmit FIFO at one word a cycle, while ``line_tx`` takes one word per eight byte
 slots, 102.9 ns or about 12.1 core cycles. A queued frame would therefore fill the FIFO and leave a
 following cut-through frame waiting for room, 30 to 42 cycles after a 200-word frame.
@@ -397,21 +399,17 @@ whichever is larger. It never grows.
 Core and die
 ~~~~~~~~~~~~
 
-One SRAM is 784.48 x 191.34 um, 0.150 mm², so the eleven take 1.651 mm². The core of
-2,340 x 2,336 um (5.466 mm²) less the 250 um keep-out (0.063 mm²) leaves 5.403 mm², and 52% of it is
-2.809 mm², which leaves 1.158 mm² for standard cells at both levels, hold delay cells included. Each
-die edge adds 350 um to the core (70 um to the seal ring, 70 um bond pads, 180 um pad cells and 30 um
-for the core ring), which gives a die of 3,040 um.
+One SRAM is 784.48 x 191.34 um, 0.150 mm², so the eleven take 1.651 mm². The synthesized and
+scan-swapped cells of both levels add about 1.034 mm², 2.685 mm² in all at a FIFO depth of 6. At 52%
+that needs 5.163 mm² of core less the 250 um keep-out (0.063 mm²), a core of 2,285 x 2,283 um. Each die
+edge adds 350 um to the core (70 um to the seal ring, 70 um bond pads, 180 um pad cells and 30 um for
+the core ring), which gives a die of 2,986 um. The placement run at the chosen depth starts at 52.1%
+(*Placement timing repair* run record).
 
 The pad ring alone would need less. The south edge, the longest, has 25 pads of 80 um, which with
 two 180 um corners take 2,360 um, and with the 140 um from each die edge to the pad row a die of
-2,640 um. On the 3,040 um die the south pad row has 2,400 um between its corners, 400 um of it fill.
+2,640 um. On the 2,986 um die the south pad row has 2,346 um between its corners, 346 um of it fill.
 The die is therefore set by utilization.
-
-.. note::
-
-   The synthesized and scan-swapped cell area at RTL freeze, and the utilization that it gives on
-   this core, are entered here from the first synthesis.
 
 Regions
 ~~~~~~~
@@ -419,17 +417,17 @@ Regions
 ================= ======================= ===============================================================
 Region            Size                    Contents
 ================= ======================= ===============================================================
-north strip       2,340 x 298 um          SPI, register file, protection, BIST controller, clock and
+north strip       2,025 x 288 um          SPI, register file, protection, BIST controller, clock and
                                           reset roots, placed in a region west of the keep-out
 partitions        900 x 1,125 um each     four SRAMs as two facing pairs against the outer edge, read
                                           registers in the pair channels, transit output and egress at
                                           the inner edge
 central channel   120 um wide             transit and wrap crossings, BIST bus, core clock trunk,
                                           configuration
-west, east column 209 um wide             ``line_rx``, ``line_tx`` and the FIFOs of the span, placed
+west, east column 182 um wide             ``line_rx``, ``line_tx`` and the FIFOs of the span, placed
                                           from its pads without a region, since at about 0.128 mm² they
                                           fill more than the column
-south strip       2,340 x 913 um          add and drop queues side by side, steering table above the add
+south strip       2,285 x 860 um          add and drop queues side by side, steering table above the add
                                           queue facing it across a 60 um channel, client FIFOs,
                                           ``client_add``
 keep-out          250 x 250 um            north-east corner of the core, free of cells and of Metal1 to
@@ -484,10 +482,9 @@ segments, and each chain is one top segment followed by one partition segment. A
 clock tree gets a lockup latch, and no chain ends on the first stage of a synchronizer. Clock gates
 are ``sg13g2_slgcp_1`` inside ``clock_gate``, enabled by ``scan_en`` in test.
 
-.. note::
-
-   The scan flop count and the chain lengths at the final netlist are entered here from the scan
-   insertion run.
+At placement the four chains hold 2,897, 2,899, 2,897 and 2,899 flops, each 1,737 or 1,738 top flops
+followed by a partition segment of 1,160 or 1,161, with 11,592 scan flops and 8 lockup latches in all
+(*Placement timing repair* run record).
 
 ``mbist`` runs March C- on all eleven macros in parallel through their BIST ports at core clock:
 {up w0}, {up r0 w1}, {up r1 w0}, {down r0 w1}, {down r1 w0}, {down r0}, with one data bit fanned out

@@ -74,6 +74,29 @@ with the pads, SRAMs and partitions compared at their pins, so its clocks are ta
 The partition's first placed netlist, with its two scan chains stitched, was also proved equal to the
 RTL (exit 0), with the scan outputs taken off both sides.
 
+Synthesis at the chosen depth
+-----------------------------
+
+``DEPTH`` is set to 6, the value within 6 to 16 that comes nearest the planned 32,000 cells. The
+figures below come from ``make ci-flow`` at commit 05838d5, after the RTL's timing fixes and with the
+FIFO storage behind instantiated clock gates. Logic leaves out buffers, tie cells and the partition
+instances, as above.
+
+========== ========== =========== =============== ===========
+Level      All cells  Logic cells Clock gates     Registers
+========== ========== =========== =============== ===========
+rpr_span   8,632      8,325       239             2,321
+polydeuces 24,751     23,310      36              6,950
+all levels 42,013     39,960      514             11,592
+========== ========== =========== =============== ===========
+
+The count stays 31% over the plan at the smallest depth. The top fell from 27,380 to 23,310 logic
+cells between the two runs: the storage clock gates remove the enable multiplexers of each FIFO (560
+storage bits each), and the timing fixes changed the rest. Most of the remaining excess is the register
+file and its counters, which the plan estimated low. The synthesis estimate of slack is -1.04 ns in the partition and -2.14 ns at the top by
+ideal clocks and fan-out wires before repair; both levels meet setup after placement and repair (see
+``placement_timing_repair.rst``).
+
 Open
 ----
 
