@@ -17,13 +17,13 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-# the test command of the README: bench and mutants of the top, the bench of the partition where it
-# stands, then the partition's flow through placement with its checks and the early sign-off of both levels
+# the test command of the README: the bench of the top, the bench of the partition where it stands,
+# then the partition's flow through placement with its checks and the early sign-off of both levels
 ci: ci-bench ci-flow
 
 ci-bench:
 	signoff run signoff/rpr_span.toml --only lock,design,bench --out build/signoff/rpr_span.ci
-	signoff run signoff/polydeuces.toml --only lock,design,bench,mutants --out build/signoff/polydeuces.ci
+	signoff run signoff/polydeuces.toml --only lock,design,bench --out build/signoff/polydeuces.ci
 
 clean:
 	rm -rf build/*

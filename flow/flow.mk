@@ -27,6 +27,9 @@ endef
 $(eval $(call layout_stages,rpr_span,))
 $(eval $(call layout_stages,polydeuces,build/rpr_span/rpr_span.lef))
 
+# clock tree, routing and finishing stages of each level
+-include $(wildcard flow/*/stages.mk)
+
 # Each stage reads the last one's database and writes its own, with a DEF for the open tools. A stage
 # that fails leaves no database behind, so make runs it again.
 build/%.odb:

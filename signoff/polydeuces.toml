@@ -46,8 +46,9 @@ name = "bist"
 sdc = ["constraints/polydeuces.sdc"]
 vars = { sdc_mode = "bist" }
 
-# Scan shift runs on the tester at 25 MHz through core_clk. The spi_sck flops have no clock mux, so the
-# tester pulses spi_sck with it, at the functional SPI period. Every data port is a tester port then.
+# Scan shift runs on the tester at 25 MHz through core_clk, which the clock muxes select for every register,
+# the spi_sck registers included. spi_sck stays declared at the functional SPI period for the SPI ports'
+# constraints, and reaches no register. Every data port is a tester port then.
 [[timing.clock]]
 name = "spi_sck"
 modes = ["shift"]
