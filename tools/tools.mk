@@ -55,7 +55,7 @@ build/%/synth.v: $(RTL_FILES) constraints/%.sdc tools/synth.tcl
 # folder with every input in eq/ below it. Only exit 0 is a pass. Stitched scan outputs are taken off
 # both the reference and the netlist copy. Reads past the end of the queues' prefetch buffers are x in
 # the RTL, so an x of the reference may take any value.
-eqcheck-%: build/%/synth.v
+equiv-%: build/%/synth.v
 	mkdir -p build/$*/eq
 	rm -f build/$*/eq/pass
 	$(GATESYN) ref --top $* --lib $(STDCELL_SLOW_LIB) --lib $(IO_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
@@ -98,8 +98,8 @@ eqcheck-%: build/%/synth.v
 # was. The checker would take the signal pads for boxes, which the held pins could not pass, so they are
 # read as their function (p2c = pad, pad = c2p) and the supply pads as empty cells.
 EQ_CHIP := build/polydeuces/eq_chip
-.PHONY: eqcheck-chip
-eqcheck-chip: build/polydeuces/3_place.odb build/rpr_span/3_place.odb
+.PHONY: equiv-chip
+equiv-chip: build/polydeuces/3_place.odb build/rpr_span/3_place.odb
 	mkdir -p $(EQ_CHIP)/eq
 	rm -rf $(EQ_CHIP)/eq/pass $(EQ_CHIP)/eq/hints_*
 	$(GATESYN) ref --top polydeuces --lib $(STDCELL_SLOW_LIB) --lib $(IO_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
@@ -144,3 +144,10 @@ eqcheck-chip: build/polydeuces/3_place.odb build/rpr_span/3_place.odb
 	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "equivalence of the placed chip failed, exit $$status"; exit 1; fi
 	touch $(EQ_CHIP)/eq/pass
+
+# the implementation tools that CI needs on the machine
+.PHONY: check-tools
+check-tools:
+	for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
