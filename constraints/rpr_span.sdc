@@ -31,7 +31,10 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # neighbours at the top
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing view for the top is written without the driving cell, which it would count into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.05 [all_outputs]
 
 # port groups

@@ -48,8 +48,8 @@ check-targets: $(foreach level,$(CHECK_LEVELS),build/$(level)/3_place.odb)
 	  grep -h -E 'TARGET|Error' build/flow/check_$${level}_$$stage.log; \
 	done; done; exit $$status
 
-# abstract and timing views of the partition for the top, one session a corner
-build/rpr_span/rpr_span.lef: build/rpr_span/3_place.odb flow/rpr_span/abstract.tcl $(addprefix $(FLOW_LIB_DIR)/,$(SRAM_VIEWS))
+# abstract and timing views of the routed partition for the top, one session a corner
+build/rpr_span/rpr_span.lef: build/rpr_span/6_finish.odb flow/rpr_span/abstract.tcl $(addprefix $(FLOW_LIB_DIR)/,$(SRAM_VIEWS))
 	rm -f $@
 	for corner in $(CORNERS); do \
 	  cd $(CURDIR) && FLOW_OUT=$(@D) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_CORNER=$$corner SDC=constraints/rpr_span.sdc \
@@ -95,7 +95,7 @@ check-targets-selftest: build/rpr_span/3_place.odb
 ci-flow:
 	$(MAKE) synth-rpr_span
 	$(MAKE) rpr_span-place
-	$(MAKE) eqcheck-rpr_span EQ_NETLIST=placed.v EQ_REMOVE_PORTS=scan_out
+	$(MAKE) equiv-rpr_span EQ_NETLIST=placed.v EQ_REMOVE_PORTS=scan_out
 	$(MAKE) build/rpr_span/rpr_span.lef
 	$(MAKE) polydeuces-place
 	signoff run signoff/rpr_span.toml --early build/rpr_span/3_place.def --out build/signoff/rpr_span.early

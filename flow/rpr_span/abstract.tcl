@@ -1,12 +1,16 @@
 set stage abstract
-set previous_stage 3_place
+set previous_stage 6_finish
+set timing_view 1
+set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+use_extraction_rules $rcx_rules
 
 # outline, pins and blockages for the top
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
-# The timing view of this session's corner. With several corners loaded the fast view would get the slow
-# clock-to-output and hide hold misses at the top. Clocks are ideal and wires estimated, so the top's figures
-# across the boundary are estimates until the views of the routed block replace these.
-estimate_parasitics -placement
+# The timing view of this session's corner, from the routed and extracted partition with its clock tree.
+# With several corners loaded the fast view would get the slow clock-to-output and hide hold misses at the
+# top. The constraints leave out the inputs' driving cell here.
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

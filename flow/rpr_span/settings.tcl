@@ -9,10 +9,12 @@ set corner_views {
 }
 
 # floorplan
-# Sized from the scan-swapped netlist: about 218,000 um2 of cells over the 399,000 um2 outside the four
-# SRAMs, 55% at the start. The pair channels are 90 um, since each carries about 700 SRAM pins on Metal2.
-set die_area {0 0 900 1125}
-set core_area {2.88 3.78 897.12 1118.88}
+# The SRAMs block Metal1 to Metal4 over 784 um of the width, so every north-south wire crosses the stack
+# in the strip east of it. At 900 um that strip (105 um) could not carry the 450 nets that cross it, and
+# the outline is 950 x 1,080 um instead: a 155 um strip, and 52.5% of the area outside the SRAMs at the
+# start. The pair channels are 90 um, since each carries about 700 SRAM pins on Metal2.
+set die_area {0 0 950 1080}
+set core_area {2.88 3.78 947.04 1076.04}
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_height 191.34
 set sram_channel 90.0
@@ -31,8 +33,8 @@ set utilization_range {52 60}
 # FIFO's status inputs feed the egress choice in the same cycle, so they enter at the inner edge next to it.
 set pin_layers {Metal3 Metal2}
 set pin_regions {
-  {txf_data* txf_sof txf_eof txf_size* txf_err txf_valid}  left:6-82
-  {rxf_*}                                                  left:88-164
+  {txf_data* txf_sof txf_eof txf_size* txf_err txf_valid}  left:4-60
+  {rxf_*}                                                  left:64-120
   {dropq_*}                                                bottom:20-330
   {evt_rx_frame evt_hec_error evt_fcs_error evt_stomped evt_cut evt_ttl_expired evt_strip} bottom:340-400
   {scan_in* scan_out*}                                     bottom:410-440
@@ -42,8 +44,8 @@ set pin_regions {
   {wrp_out_*}                                              right:330-530
   {core_clk}                                               right:540-555
   {wrp_in_*}                                               right:560-750
-  {trs_in_*}                                               right:760-1115
-  {cfg_* prot_* evt_tx_frame evt_*_full evt_drop_* bist_* rst_n bist_rst_n scan_en test_mode} top:792-895
+  {trs_in_*}                                               right:760-1075
+  {cfg_* prot_* evt_tx_frame evt_*_full evt_drop_* bist_* rst_n bist_rst_n scan_en test_mode} top:842-945
 }
 
 # power grid
@@ -66,3 +68,23 @@ set scan_flop_map {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
+
+# clock tree and repair
+# Liberty's fanout limit of 8 holds on clock nets too, so no leaf cluster may be larger.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set setup_margin 0.2
+# Sign-off extracts with 12% more capacitance at the slow corner and 12% less at the fast one than the
+# flow's rules, so repairs keep that share of each load and slew limit, and 0.1 ns of hold.
+set hold_margin 0.1
+set limit_margin 15
+
+# routing
+# The SRAMs block Metal2 to Metal4 over their whole width, so the east strip is the only way north and
+# south. Metal2 keeps 30% for cell pins, the other layers carry the strip and the channel mouths.
+set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4-Metal5 0.05}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_time_limit 3600
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform/rcx_patterns.rules
