@@ -35,6 +35,12 @@ if {$mode ne "shift"} {
   create_generated_clock -name drop_clk -source [get_ports line_clk] -master_clock line_clk -divide_by 1 [get_ports drop_clk]
 
   set_clock_uncertainty -setup 0.385 [get_clocks {line_clk east_rx_clk west_rx_clk add_clk east_tx_clk west_tx_clk drop_clk}]
+} else {
+  # In shift the line clock mux passes core_clk, which the transmit clock outputs then forward.
+  create_generated_clock -name east_tx_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 [get_ports east_tx_clk]
+  create_generated_clock -name west_tx_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 [get_ports west_tx_clk]
+  create_generated_clock -name drop_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 [get_ports drop_clk]
+  set_clock_uncertainty -setup 1.2 [get_clocks {east_tx_clk west_tx_clk drop_clk}]
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -84,10 +90,8 @@ if {$mode ne "shift"} {
   set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en test_mode}]
 } else {
   # tester, scan chains on add_data[3:0] and drop_data[3:0]
-  # The transmit clock outputs carry core_clk through the line clock mux in shift, so they are timed as data.
   set tester_inputs [get_ports {east_rx_data[*] east_rx_ctl west_rx_data[*] west_rx_ctl add_data[*] add_ctl scan_en test_mode}]
-  set tester_outputs [get_ports {east_tx_data[*] east_tx_ctl west_tx_data[*] west_tx_ctl drop_data[*] drop_ctl add_ready
-    east_tx_clk west_tx_clk drop_clk}]
+  set tester_outputs [get_ports {east_tx_data[*] east_tx_ctl west_tx_data[*] west_tx_ctl drop_data[*] drop_ctl add_ready}]
   set_input_delay -clock core_clk -max [expr {0.4 * $core_period}] $tester_inputs
   set_input_delay -clock core_clk -min [expr {0.1 * $core_period}] $tester_inputs
   set_output_delay -clock core_clk -max [expr {0.4 * $core_period}] $tester_outputs

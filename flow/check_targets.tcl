@@ -266,7 +266,7 @@ proc check_rpr_span {} {
 }
 
 proc check_polydeuces {} {
-  global macro_places pad_order signal_layers keepout_size scan_chains north_strip
+  global macro_places pad_order signal_layers keepout_size scan_chains north_strip central_channel
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set die [$block getDieArea]
@@ -286,7 +286,7 @@ proc check_polydeuces {} {
   set west [$block findInst u_span_west]
   set east [$block findInst u_span_east]
   set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-  target [expr {abs($channel - 120) < 0.5}] "polydeuces: central channel $channel um (120)"
+  target [expr {abs($channel - $central_channel) < 0.5}] "polydeuces: central channel $channel um ($central_channel)"
   set north [microns [expr {[$core yMax] - [[$west getBBox] yMax]}]]
   target [expr {abs($north - $north_strip) <= 10}] "polydeuces: north strip $north um ($north_strip)"
   set south [microns [expr {[[$west getBBox] yMin] - [$core yMin]}]]

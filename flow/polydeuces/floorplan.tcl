@@ -2,6 +2,7 @@ set stage floorplan
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common macros.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common top_pads.tcl]
 
 # die, rows and tracks
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
@@ -30,6 +31,7 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 global_connect
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
+puts "pads: [ports_on_pad_pins sg13g2_IOPad* $top_signal_layer] signal ports on the pads' pins"
 remove_io_rows
 
 # partitions and SRAMs
@@ -53,6 +55,9 @@ place_read_registers $macro_halo $sram_master
 foreach {name box patterns} $regions {
   puts "region $name: [add_region $name $box $patterns] instances"
 }
+
+# output registers beside their pads
+puts "pads: [place_pad_registers sg13g2_IOPadOut*] output registers placed"
 
 report_design_area
 write_db $out/1_floorplan.odb

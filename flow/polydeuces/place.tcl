@@ -3,6 +3,7 @@ set previous_stage 2_pdn
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common trees.tcl]
+source [file join [file dirname [info script]] .. common top_regions.tcl]
 
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
@@ -25,9 +26,16 @@ global_placement -density $place_density -timing_driven -skip_io
 
 # Each domain's reset leaves its synchronizer's bypass multiplexer for up to thousands of registers, and
 # the design repair would string its buffers into a chain. Each gets a tree by location instead.
+# The loads in the north strip get a branch of their own, since a tree by location would mix them with
+# loads on the far side of the partitions.
 foreach driver $reset_drivers {
+  set prefix reset_tree_[string map {. _} $driver]
   set net [spread_net [[[[ord::get_db_block] findInst $driver] findITerm X] getNet]]
-  set buffers [buffer_tree $net $reset_buffer $reset_fanout reset_tree_[string map {. _} $driver]]
+  set branch [region_branch $net $reset_buffer ${prefix}_region]
+  set buffers [buffer_tree $net $reset_buffer $reset_fanout $prefix]
+  if {$branch ne "NULL"} {
+    incr buffers [buffer_tree $branch $reset_buffer $reset_fanout ${prefix}_region]
+  }
   puts "reset: [$net getName] gets a tree of $buffers buffers"
 }
 estimate_parasitics -placement
@@ -36,12 +44,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+puts "regions: [join_region_feeders] cells joined"
 detailed_placement
 
 # Setup repair on the placed wires, ahead of the clock tree. Wide enables such as a FIFO's full flag into
 # its 560 storage registers are left on small drivers by the design repair alone.
 estimate_parasitics -placement
 repair_timing -setup
+puts "regions: [join_region_feeders] cells joined"
 detailed_placement
 global_connect
 estimate_parasitics -placement

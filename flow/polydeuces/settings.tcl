@@ -15,11 +15,15 @@ set partition_master rpr_span
 set macro_halo 10.0
 set utilization_range {50 55}
 
-# Partitions under the north strip, either side of the 120 um central channel. The east copy is mirrored so
+# Partitions under the north strip, either side of the 251 um central channel. The east copy is mirrored so
 # that both outer edges face their pads. Origins lie on the Metal2 and Metal3 track grid.
+# The partitions block Metal1 to Metal5, and about 300 pins of each face the channel, where they meet each
+# other, the cells between them and the wires between the north and south strips. A 120 um channel left
+# about 17,000 of global route overflow in it. The 950 um partitions leave 67 um side columns.
+set central_channel 251.44
 set macro_places {
-  u_span_west                      532.32  1211.70 R0
-  u_span_east                      1552.32 1211.70 MY
+  u_span_west                      417.12  1254.54 R0
+  u_span_east                      1618.56 1254.54 MY
   u_drop_queue.u_ram.u_macro       360.0   351.54  MX
   u_add_queue.u_ram.u_macro        1164.48 351.54  MX
   u_client_add.u_steer_ram.u_macro 1164.48 602.88  R0
@@ -51,6 +55,7 @@ set pad_order {
   IO_NORTH {span_fail_west span_degrade_west test_mode scan_en rst_n vdd_n core_clk vss_n line_clk spi_sck
             spi_cs_n spi_mosi spi_miso irq_n span_fail_east span_degrade_east}
 }
+set top_signal_layer Metal5
 set io_fill {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # power grid
@@ -83,3 +88,31 @@ set scan_flop_map {
 set lockup_master sg13g2_dllrq_1
 # synchronizer first stages, which no change of clock tree may follow on a chain
 set first_stage_pattern {*.meta*}
+
+# timing from the clock tree on
+# The constraints of bist are those of func, so func stands for both.
+set timed_modes {func shift}
+
+# clock tree
+# Leaves within the cells' fanout limit of 8. The skew bound keeps the registers on port paths near their
+# clock's mean arrival, and the tree builder would otherwise spend skew on timing.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# Hold into the SRAMs has been seen to need 0.1 ns in hand at sign-off, and the repair takes one margin
+# for every end.
+set hold_margin 0.1
+
+# routing
+set antenna_master sg13g2_antennanp
+# Outputs of the partitions drive long nets to the north strip against a limit of 0.3 pF. Sign-off reads
+# the slow corner with 12% more capacitance than the flow's extraction, and passed the limit by up to
+# 0.03 pF with this margin on the estimates alone, so the repair on extracted wires keeps it too.
+set repair_cap_margin 25
+# Global routing leaves room on Metal2 and Metal3, where crowding slows detailed routing most. Metal2
+# keeps 70% of its tracks, since with 35% the central channel's north end overflowed.
+set route_adjustments {Metal2 0.3 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# fillers alone, since the decap cells break Metal1 rules beside some cells
+set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
+
+# finish
+set extraction_rules $platform/rcx_patterns.rules

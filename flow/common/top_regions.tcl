@@ -1,0 +1,98 @@
+# Cells that repairs and the tree builder add join no region, and the legalizer keeps every other cell out
+# of a region, so the buffers of nets inside one stood at its edge, below the north strip in the central
+# channel's mouth. Each cell that feeds only members of a region's group joins the group, through chains of
+# such cells, before the cells are legalized. Registers, blocks and pads keep their place, and so do the
+# buffers that a block's output drives, which stand at its pin against the pin's load limit. Returns the
+# count.
+proc join_region_feeders {} {
+  set joined 0
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+      set members {}
+      foreach inst [$group getInsts] {
+        dict set members [$inst getName] 1
+      }
+      set queue [$group getInsts]
+      while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+          foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set cell [$driver getInst]
+            set master [$cell getMaster]
+            if {[dict exists $members [$cell getName]] || [$cell getGroup] ne "NULL" || [$master isBlock]
+                || [$master isPad] || [$master isSequential] || [$cell getPlacementStatus] in {FIRM LOCKED FIXED}} continue
+            if {![loads_inside $cell $members] || [block_driven $cell]} continue
+            dict set members [$cell getName] 1
+            $group addInst $cell
+            lappend queue $cell
+            incr joined
+          }
+        }
+      }
+    }
+  }
+  return $joined
+}
+
+proc block_driven {cell} {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc loads_inside {cell members} {
+  foreach out [$cell getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    if {[llength [[$out getNet] getBTerms]]} { return 0 }
+    foreach load [[$out getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+# Gives the loads of a net that lie in a region a buffer of their own, placed among them and joined to the
+# region's group, so that a tree by location never mixes them with loads on the far side of the blocks
+# between. Returns the buffer's output net, or NULL where the net has no such loads or no others.
+proc region_branch {net master prefix} {
+  set block [ord::get_db_block]
+  set inside {}
+  set outside 0
+  set group "NULL"
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load_group [[$iterm getInst] getGroup]
+    if {$load_group ne "NULL"} {
+      lappend inside $iterm
+      set group $load_group
+    } else {
+      incr outside
+    }
+  }
+  if {![llength $inside] || !$outside} {
+    return "NULL"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix]
+  set branch [odb::dbNet_create $block ${prefix}_net]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $inside {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation [expr {$sum_x / [llength $inside]}] [expr {$sum_y / [llength $inside]}]
+  $buffer setPlacementStatus PLACED
+  $group addInst $buffer
+  return $branch
+}

@@ -1,0 +1,36 @@
+set stage cts
+set previous_stage 3_place
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common top_timing.tcl]
+source [file join [file dirname [info script]] .. common top_regions.tcl]
+
+# clock trees
+# The partitions' clock pins are sinks whose insertion delay comes from their timing views, and the tree
+# builder balances the top's registers against it.
+estimate_parasitics -placement
+build_clock_tree $cts_cluster_size $cts_max_skew
+foreach mode $timed_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# repair behind the tree
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+puts "regions: [join_region_feeders] cells joined"
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# reports
+report_scenes $out/4_cts $scenes
+report_clock_skew > $out/4_cts.skew.rpt
+report_clock_latency >> $out/4_cts.skew.rpt
+write_db $out/4_cts.odb
+write_def $out/4_cts.def
