@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/checks.mk
 -include flow/flow.mk
 -include model/model.mk
+include checks/flat.mk
 
 # bench, design and lock checks of each level (the partition is tested by the top's bench)
 bench:

@@ -6,10 +6,11 @@ design = "design.json"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/tb_sram_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
-# the partition by its abstract and the timing views of its placement
+# the partition by its abstract, its GDS and the timing views of its routed database
 [[macro]]
 name = "rpr_span"
 lef = "build/rpr_span/rpr_span.lef"
+gds = "build/rpr_span/6_finish.gds"
 lib = { slow = "build/rpr_span/rpr_span_slow_1p08V_125C.lib", typical = "build/rpr_span/rpr_span_typ_1p20V_25C.lib", fast = "build/rpr_span/rpr_span_fast_1p32V_m40C.lib" }
 
 # pad cells
@@ -30,6 +31,8 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 
 [files]
 synth = "build/polydeuces/synth.v"
+def = "build/polydeuces/7_finish.def"
+gds = "build/polydeuces/7_finish.gds"
 
 [[mode]]
 name = "func"
@@ -55,13 +58,20 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
+# the transmit clock outputs forward core_clk in shift, through the line clock mux
+[[timing.clock]]
+name = ["east_tx_clk", "west_tx_clk", "drop_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 [[timing.port]]
 name = ["east_rx_data*", "east_rx_ctl", "west_rx_data*", "west_rx_ctl", "add_data*", "add_ctl", "scan_en", "test_mode"]
 modes = ["shift"]
 input_pct = [10.0, 40.0]
 
 [[timing.port]]
-name = ["east_tx_data*", "east_tx_ctl", "west_tx_data*", "west_tx_ctl", "drop_data*", "drop_ctl", "add_ready", "east_tx_clk", "west_tx_clk", "drop_clk"]
+name = ["east_tx_data*", "east_tx_ctl", "west_tx_data*", "west_tx_ctl", "drop_data*", "drop_ctl", "add_ready"]
 modes = ["shift"]
 output_pct = [0.0, 40.0]
 
@@ -119,3 +129,10 @@ scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n", "u_regs.soft_reset", "u_rst_*.synced", "u_fifo_*.u_wr_both.q", "u_fifo_*.u_rd_both.q"]
 reason = "the chip reset and the soft resets enter each domain through its reset synchronizer"
+
+
+# The output pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns) lie below the board's 10 pF, while their tables
+# reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_east_tx_data*/pad", "u_pad_east_tx_ctl/pad", "u_pad_east_tx_clk/pad", "u_pad_west_tx_data*/pad", "u_pad_west_tx_ctl/pad", "u_pad_west_tx_clk/pad", "u_pad_drop_data*/pad", "u_pad_drop_ctl/pad", "u_pad_drop_clk/pad", "u_pad_add_ready/pad", "u_pad_spi_miso/pad", "u_pad_irq_n/pad"]
+reason = "a board load of 10 pF on each output pad, within the pad's timing tables"

@@ -20,6 +20,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [files]
 synth = "build/rpr_span/synth.v"
+def = "build/rpr_span/6_finish.def"
+gds = "build/rpr_span/6_finish.gds"
 
 [[mode]]
 name = "func"
