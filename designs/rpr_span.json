@@ -54,6 +54,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=traffic",
+      "+test=lengths",
+      "+test=errors",
+      "+test=add",
+      "+test=latency",
+      "+test=wrap",
+      "+test=flap",
+      "+test=resets",
+      "+test=bist +bist_faults",
       "+test=workload"
     ],
     "instance": "dut.u_span_west"
