@@ -2,8 +2,12 @@
 # lacks. The layout scripts call these procedures by their project names.
 
 # clock tree with a bound on skew, since the tree builder otherwise spends skew on timing
-proc build_clock_tree {cluster_size max_skew} {
-  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+proc build_clock_tree {cluster_size max_skew {buffers {}}} {
+  set options [list -sink_clustering_size $cluster_size -max_skew $max_skew]
+  if {[llength $buffers]} {
+    lappend options -buf_list $buffers
+  }
+  clock_tree_synthesis {*}$options
 }
 
 # extraction rules for extract_parasitics
