@@ -136,3 +136,9 @@ reason = "the chip reset and the soft resets enter each domain through its reset
 [[timing.macro_pin]]
 name = ["u_pad_east_tx_data*/pad", "u_pad_east_tx_ctl/pad", "u_pad_east_tx_clk/pad", "u_pad_west_tx_data*/pad", "u_pad_west_tx_ctl/pad", "u_pad_west_tx_clk/pad", "u_pad_drop_data*/pad", "u_pad_drop_ctl/pad", "u_pad_drop_clk/pad", "u_pad_add_ready/pad", "u_pad_spi_miso/pad", "u_pad_irq_n/pad"]
 reason = "a board load of 10 pF on each output pad, within the pad's timing tables"
+
+# lockup latches where a scan chain changes clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1) between clock trees on the chains, transparent while the clock is low"

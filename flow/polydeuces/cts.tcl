@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] .. common top_regions.tcl]
 # The partitions' clock pins are sinks whose insertion delay comes from their timing views, and the tree
 # builder balances the top's registers against it.
 estimate_parasitics -placement
-build_clock_tree $cts_cluster_size $cts_max_skew
+build_clock_tree $cts_cluster_size $cts_max_skew $cts_buffers
+repair_clock_nets
 foreach mode $timed_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]

@@ -98,6 +98,9 @@ set timed_modes {func shift}
 # clock's mean arrival, and the tree builder would otherwise spend skew on timing.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# The sign-off limit on clock-pin slew is 150 ps at the typical corner. With the smallest buffers the
+# leaves in the north strip reached 205 ps, so the tree takes the two larger ones.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 # Hold into the SRAMs has been seen to need 0.1 ns in hand at sign-off, and the repair takes one margin
 # for every end.
 set hold_margin 0.1
