@@ -419,26 +419,34 @@ Region            Size                    Contents
 ================= ======================= ===============================================================
 north strip       2,025 x 288 um          SPI, register file, protection, BIST controller, clock and
                                           reset roots, placed in a region west of the keep-out
-partitions        900 x 1,125 um each     four SRAMs as two facing pairs against the outer edge, read
+partitions        950 x 1,080 um each     four SRAMs as two facing pairs against the outer edge, read
                                           registers in the pair channels, transit output and egress at
                                           the inner edge
-central channel   120 um wide             transit and wrap crossings, BIST bus, core clock trunk,
+central channel   251 um wide             transit and wrap crossings, BIST bus, core clock trunk,
                                           configuration
-west, east column 182 um wide             ``line_rx``, ``line_tx`` and the FIFOs of the span, placed
+west, east column 67 um wide              ``line_rx``, ``line_tx`` and the FIFOs of the span, placed
                                           from its pads without a region, since at about 0.128 mm² they
                                           fill more than the column
-south strip       2,285 x 860 um          add and drop queues side by side, steering table above the add
+south strip       2,285 x 903 um          add and drop queues side by side, steering table above the add
                                           queue facing it across a 60 um channel, client FIFOs,
                                           ``client_add``
 keep-out          250 x 250 um            north-east corner of the core, free of cells and of Metal1 to
                                           Metal5, for the process monitor
 ================= ======================= ===============================================================
 
-The partition stacks four SRAMs (765 um) and two 90 um pair channels, 945 um, within its 1,125 um
-height. The channels are 90 um because each carries about 700 SRAM pins on Metal2. The partition's
-1.013 mm² less the SRAMs and their halos leaves about 0.399 mm² for about 0.218 mm² of scan-swapped
-cells, 55% at the start. SRAM pins are on one long edge (Metal2), so each pair faces its
-pins into a shared channel where the read registers are placed.
+The partition stacks four SRAMs (765 um) and two 90 um pair channels, 945 um, within its 1,080 um
+height. The channels are 90 um because each carries about 700 SRAM pins on Metal2. SRAM pins are on one
+long edge (Metal2), so each pair faces its pins into a shared channel where the read registers are
+placed. The SRAMs block Metal1 to Metal4 over 784 um of the width, so every wire from the partition's
+top edge to its bottom edge crosses the stack in the strip beside it, about 450 nets. The width of
+950 um gives that strip 155 um. A 900 um outline left 105 um and about 6,000 tracks of global route
+overflow (*Partition routing* run record). The cells take 52.5% of the area outside the SRAMs at the
+start.
+
+The central channel carries about 300 pins of each partition, the cells between them and the wires
+between the north and south strips. A 120 um channel left about 17,000 tracks of global route overflow,
+so the partitions stand 251 um apart, and the side columns, which their line units and FIFOs overflow
+into the south strip in any case, are 67 um wide.
 
 Pads
 ~~~~
