@@ -28,9 +28,15 @@ Record                                         Level       Stage  WNS ns    TNS 
 ``polydeuces_constraints_and_resets.rst``      polydeuces  place  +0.37     0.00     -0.61    not run   see file  52.1
 ``placement_timing_repair.rst``                rpr_span    place  +0.42     0.00     -0.58    not run   see file  55.3
 ``placement_timing_repair.rst``                polydeuces  place  +0.27     0.00     -0.59    not run   see file  52.1
+``rpr_span_route.rst`` (950 x 1,080 um)        rpr_span    final  +0.187    0.00     +0.139   471       250,371   52.5
+``polydeuces_route.rst`` (run 6)               polydeuces  final  +0.526    0.00     +0.117   238       see file  52.1
+``polydeuces_route.rst`` (routed views)        polydeuces  final  -0.085    see file +0.107   see file  see file  52.1
 =============================================  ==========  =====  ========  =======  =======  ========  ========  ======
 
-Hold in the last two rows is after the few hold buffers that the setup repair adds.
+Hold in the two placement repair rows is after the few hold buffers that the setup repair adds. Final
+rows give the flow's own extracted timing, setup at the slow corner and hold at the fast one, and the
+global route's tracks over the adjusted capacity. The sign-off command's verdicts on the routed layouts
+are in ``signoff_excerpts.rst``.
 
-The layout of the last run of each level is shown in ``rpr_span_place.png`` and
-``polydeuces_place.png``.
+The placed layouts are shown in ``rpr_span_place.png`` and ``polydeuces_place.png``, the routed ones in
+``rpr_span_route.png`` and ``polydeuces_route.png``.
