@@ -30,10 +30,10 @@ build/polydeuces/%.clocks.rpt: build/polydeuces/%.odb flow/polydeuces/clocks.tcl
 	mv $@.part $@
 
 # layout picture of the routed top for its run record
-runs/polydeuces_route.png: build/polydeuces/7_finish.odb flow/polydeuces/route_picture.tcl
+runs/polydeuces_route.png: build/polydeuces/7_finish.odb flow/route_picture.tcl
 	mkdir -p build/flow
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_polydeuces)" PICTURE_DEF=build/polydeuces/7_finish.def \
-	  PICTURE_PNG=$@ PICTURE_WIDTH=600 openroad -no_init -gui -exit flow/polydeuces/route_picture.tcl \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=600 openroad -no_init -gui -exit flow/route_picture.tcl \
 	  > build/flow/picture_polydeuces_route.log 2>&1
 	test -s $@
 

@@ -16,10 +16,10 @@ build/rpr_span/6_finish.gds: build/rpr_span/6_finish.odb flow/common/stream_gds.
 	$(PYTHON_EXE) flow/common/stream_gds.py --def build/rpr_span/6_finish.def $(SPAN_GDS_INPUTS) --out $@
 
 # the routed partition, signal wires shown
-runs/rpr_span_route.png: build/rpr_span/6_finish.odb flow/rpr_span/route_picture.tcl
+runs/rpr_span_route.png: build/rpr_span/6_finish.odb flow/route_picture.tcl
 	mkdir -p build/flow
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_rpr_span)" PICTURE_DEF=build/rpr_span/6_finish.def \
-	  PICTURE_PNG=$@ PICTURE_WIDTH=450 openroad -no_init -gui -exit flow/rpr_span/route_picture.tcl \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=450 openroad -no_init -gui -exit flow/route_picture.tcl \
 	  > build/flow/picture_rpr_span_route.log 2>&1
 	test -s $@
 

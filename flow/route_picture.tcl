@@ -3,7 +3,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# signal and clock wires over the blocks, without the supply grid and fill
+# signal and clock wires over and between the blocks, without the supply grid and fill
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/Metal1" visible false
