@@ -27,7 +27,7 @@ module cdc_fifo #(
   localparam logic [4:0] FIRST_GRAY = FIRST ^ (FIRST >> 1);
   localparam logic [5:0] SPAN = 6'(2 * DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] entry_data [DEPTH];
 
   logic                  wr_both;
   logic                  wr_peer_both;
@@ -129,8 +129,11 @@ module cdc_fifo #(
   end
 
   // storage, one clock gate per entry
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+  // Each entry is a register of its own: an array written from several gated clocks would be read as a
+  // memory with one write port per clock, which the equivalence reader cannot map to registers.
+  for (genvar i = 0; i < DEPTH; i++) begin : storage
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
 
     clock_gate u_gate (
       .clk     (wr_clk),
@@ -140,8 +143,10 @@ module cdc_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[i] <= wr_data;
+      word <= wr_data;
     end
+
+    assign entry_data[i] = word;
   end
 
   sync_2ff #(
@@ -205,6 +210,6 @@ module cdc_fifo #(
   assign rd_level = rd_diff[5] ? 5'(rd_diff + SPAN) : rd_diff[4:0];
   assign rd_count = rd_open ? rd_level : 5'd0;
   assign rd_valid = rd_open & (rd_wr_gray != rd_gray);
-  assign rd_data = storage[rd_addr];
+  assign rd_data = entry_data[rd_addr];
 
 endmodule
