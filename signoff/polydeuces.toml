@@ -13,6 +13,11 @@ lef = "build/rpr_span/rpr_span.lef"
 gds = "build/rpr_span/6_finish.gds"
 lib = { slow = "build/rpr_span/rpr_span_slow_1p08V_125C.lib", typical = "build/rpr_span/rpr_span_typ_1p20V_25C.lib", fast = "build/rpr_span/rpr_span_fast_1p32V_m40C.lib" }
 
+# The kit's extra rules are left out at the top, as a release run leaves them out above 10,000 cells: on the
+# 3 mm die two of their decks ran for two hours without an end. The partition's own runs keep them.
+[decks]
+extra_rules = false
+
 # pad cells
 [[corner]]
 name = "slow_1p08V_125C"
@@ -110,7 +115,7 @@ reason = "one-bit toggle handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo_*.storage"]
+from = ["u_fifo_*.storage*.word"]
 reason = "a FIFO entry is read only once the synchronized write pointer shows it written"
 
 [[crossing]]
