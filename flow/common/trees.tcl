@@ -71,3 +71,62 @@ proc spread_net {net} {
   }
   return $net
 }
+
+# Gives a register a clock branch of its own from the top of its tree: a chain of buffers, spaced evenly
+# on the line from the tree's root buffer to the register, fed from the root buffer's net. The buffers
+# that the register's old leaf leaves without a load are removed. Returns the number of buffers added.
+proc clock_branch {inst_name pin_name master spacing prefix} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    flow_fail "no instance $inst_name"
+  }
+  set sink [$inst findITerm $pin_name]
+  lassign [$sink getAvgXY] found sink_x sink_y
+  set leaf [$sink getNet]
+
+  # the net of the tree's root buffer
+  set tap ""
+  set net $leaf
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+    set tap $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$tap eq ""} {
+    flow_fail "$inst_name has no buffered clock tree"
+  }
+  lassign [[[$tap getFirstOutput] getInst] getLocation] root_x root_y
+  set length [expr {(abs($sink_x - $root_x) + abs($sink_y - $root_y)) / double($units)}]
+  set count [expr {max(1, int(ceil($length / $spacing)) - 1)}]
+
+  # the chain, from the root outwards
+  $sink disconnect
+  set buffer_master [[ord::get_db] findMaster $master]
+  set feed $tap
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$step]
+    set out [odb::dbNet_create $block ${prefix}_net_$step]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {int($root_x + $fraction * ($sink_x - $root_x))}] \
+      [expr {int($root_y + $fraction * ($sink_y - $root_y))}]
+    $buffer setPlacementStatus PLACED
+    set feed $out
+  }
+  $sink connect $feed
+
+  # unloaded buffers of the old leaf
+  set idle $leaf
+  while {[llength [lmap iterm [$idle getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] == 0} {
+    set buffer [[$idle getFirstOutput] getInst]
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $idle
+    set idle $above
+  }
+  return $count
+}

@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_scenes $out/5_grt_before $scenes
 global_route -start_incremental
 repair_design -cap_margin $repair_cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "regions: [join_region_feeders] cells joined"
 detailed_placement

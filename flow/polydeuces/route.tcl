@@ -19,7 +19,7 @@ report_scenes $out/6_route_before $scenes
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $repair_cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "regions: [join_region_feeders] cells joined"
 detailed_placement

@@ -104,6 +104,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 # Hold into the SRAMs has been seen to need 0.1 ns in hand at sign-off, and the repair takes one margin
 # for every end.
 set hold_margin 0.1
+# Sign-off read the add_ready output 0.1 ns worse than the flow's final report, so every repair keeps
+# setup that much in hand and a little over.
+set setup_margin 0.15
 
 # routing
 set antenna_master sg13g2_antennanp
