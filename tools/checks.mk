@@ -1,18 +1,30 @@
-# The project's own simulation checks: the four-state reset check of the chip and the scan shift through
-# every chain. Each bench runs in four states from an unknown start, with the kit's cell, pad and SRAM
-# models and no specify paths; only exit 0 with the bench's PASS line passes.
+# The project's own simulation checks: the four-state reset check of the chip, the scan shift through
+# every chain and the memory BIST run. Each bench runs in four states from an unknown start, with the
+# kit's cell, pad and SRAM models and no specify paths; only exit 0 with the bench's PASS line passes.
 CHECKS_DIR := build/checks
 CHECKS_THREADS ?= 4
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECKS_MODELS := $(addprefix -v $(CHECKS_KIT)/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
-  sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CHECKS_SRAM_MODEL := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+CHECKS_MODELS = $(addprefix -v ,$(addprefix $(CHECKS_KIT)/,sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+  $(CHECKS_SRAM_MODEL))
 CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) +define+FUNCTIONAL $(CHECKS_MODELS)
 
-.PHONY: checks fourstate-rtl fourstate-netlist fourstate-selftest
+.PHONY: checks checks-selftest fourstate-rtl fourstate-netlist fourstate-final fourstate-selftest
 .PHONY: scan-sim-rpr_span scan-sim-polydeuces scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces
+.PHONY: scan-final-rpr_span scan-final-polydeuces scan-final-selftest-rpr_span scan-final-selftest-polydeuces
+.PHONY: bist-final bist-final-selftest
 
-checks: fourstate-rtl fourstate-netlist scan-sim-rpr_span scan-sim-polydeuces
+checks: fourstate-rtl fourstate-netlist fourstate-final scan-sim-rpr_span scan-sim-polydeuces \
+  scan-final-rpr_span scan-final-polydeuces bist-final
+checks-selftest: fourstate-selftest scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces \
+  scan-final-selftest-rpr_span scan-final-selftest-polydeuces bist-final-selftest
+
+# The netlists and layouts are taken as they stand. They are never prerequisites, because their rules
+# would rebuild a stale layout or synthesis in the shared build folder.
+define need_files
+	for file in $(1); do test -s $$file || { echo "no $$file"; exit 1; }; done
+endef
 
 # Runs a bench. Arguments: folder, top, sources, pass word, plusargs. The log keeps every line; the
 # verdict lines are shown.
@@ -39,8 +51,13 @@ endef
 fourstate-rtl: $(RTL_FILES) checks/fourstate_tb.sv
 	$(call run_bench,$(CHECKS_DIR)/fourstate_rtl,fourstate_tb,checks/fourstate_tb.sv $(RTL_FILES),FOURSTATE,)
 
-fourstate-netlist: build/polydeuces/synth.v build/rpr_span/synth.v checks/fourstate_tb.sv
-	$(call run_bench,$(CHECKS_DIR)/fourstate_netlist,fourstate_tb,checks/fourstate_tb.sv $(filter %.v,$^),FOURSTATE,)
+fourstate-netlist: checks/fourstate_tb.sv
+	$(call need_files,build/polydeuces/synth.v build/rpr_span/synth.v)
+	$(call run_bench,$(CHECKS_DIR)/fourstate_netlist,fourstate_tb,checks/fourstate_tb.sv build/polydeuces/synth.v build/rpr_span/synth.v,FOURSTATE,)
+
+fourstate-final: checks/fourstate_tb.sv
+	$(call need_files,build/polydeuces/final.v build/rpr_span/final.v)
+	$(call run_bench,$(CHECKS_DIR)/fourstate_final,fourstate_tb,checks/fourstate_tb.sv build/polydeuces/final.v build/rpr_span/final.v,FOURSTATE,)
 
 # The line transmitter's control output loses its reset value in a copy of the RTL, so it stays unknown
 # in reset.
@@ -53,40 +70,114 @@ fourstate-selftest: $(RTL_FILES) checks/fourstate_tb.sv
 	! cmp -s rtl/line_tx.sv $(FOURSTATE_BAD)/rtl/line_tx.sv
 	$(call run_bad_bench,$(FOURSTATE_BAD),fourstate_tb,checks/fourstate_tb.sv $(addprefix $(FOURSTATE_BAD)/,$(RTL_FILES)),FOURSTATE,,east_tx_ctl unknown)
 
-# Scan chains as a layout stage has them: the partition's two segments, then the top's four chains,
-# each a top segment followed by a partition segment. The shift runs on the netlist of the same stage.
-SCAN_STAGE ?= 3_place
+# Scan chains as the layout stages have them: the partition's two segments, then the top's four chains,
+# each a top segment followed by a partition segment. The shift runs on the netlists of the same stages.
+# The two levels name their stages differently, so each has its own stage variable.
+SCAN_STAGE_rpr_span ?= 3_place
+SCAN_STAGE_polydeuces ?= 3_place
 SCAN_NETLIST ?= placed.v
-SCAN_DIR := $(CHECKS_DIR)/$(SCAN_STAGE)
+FINAL_STAGE_rpr_span := 6_finish
+FINAL_STAGE_polydeuces := 7_finish
+SPAN_CHAINS := $(CHECKS_DIR)/$(SCAN_STAGE_rpr_span)/rpr_span.chains
+TOP_CHAINS := $(CHECKS_DIR)/$(SCAN_STAGE_polydeuces)/polydeuces.chains
 
-$(SCAN_DIR)/rpr_span.chains: build/rpr_span/$(SCAN_STAGE).odb checks/scan_chains.tcl
+$(SPAN_CHAINS): build/rpr_span/$(SCAN_STAGE_rpr_span).def checks/scan_chains.tcl
 	mkdir -p $(@D)
-	CHAIN_LEVEL=rpr_span CHAIN_DEF=build/rpr_span/$(SCAN_STAGE).def CHAIN_OUT=$@ \
+	CHAIN_LEVEL=rpr_span CHAIN_DEF=build/rpr_span/$(SCAN_STAGE_rpr_span).def CHAIN_OUT=$@ \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) checks/scan_chains.tcl > $(@D)/rpr_span_chains.log 2>&1 \
 	  || { grep -h -E 'CHAIN FAIL|Error' $(@D)/rpr_span_chains.log; exit 1; }
 	grep -h 'CHAIN PASS' $(@D)/rpr_span_chains.log
 
-$(SCAN_DIR)/polydeuces.chains: build/polydeuces/$(SCAN_STAGE).odb build/rpr_span/rpr_span.lef $(SCAN_DIR)/rpr_span.chains checks/scan_chains.tcl
+$(TOP_CHAINS): build/polydeuces/$(SCAN_STAGE_polydeuces).def $(SPAN_CHAINS) checks/scan_chains.tcl
+	$(call need_files,build/rpr_span/rpr_span.lef)
 	mkdir -p $(@D)
-	CHAIN_LEVEL=polydeuces CHAIN_DEF=build/polydeuces/$(SCAN_STAGE).def CHAIN_OUT=$@ \
+	CHAIN_LEVEL=polydeuces CHAIN_DEF=build/polydeuces/$(SCAN_STAGE_polydeuces).def CHAIN_OUT=$@ \
+	  CHAIN_PARTITION=$(SPAN_CHAINS) \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) checks/scan_chains.tcl > $(@D)/polydeuces_chains.log 2>&1 \
 	  || { grep -h -E 'CHAIN FAIL|Error' $(@D)/polydeuces_chains.log; exit 1; }
 	grep -h 'CHAIN PASS' $(@D)/polydeuces_chains.log
 
 # shift through every chain in test mode, the level's own netlist first
 SCAN_BENCH_FILES := checks/scan_shift_driver.sv
+SCAN_CHAINS_rpr_span := $(SPAN_CHAINS)
+SCAN_CHAINS_polydeuces := $(TOP_CHAINS)
 SCAN_NETLISTS_rpr_span := build/rpr_span/$(SCAN_NETLIST)
 SCAN_NETLISTS_polydeuces := build/polydeuces/$(SCAN_NETLIST) build/rpr_span/$(SCAN_NETLIST)
 
 define scan_sim
-scan-sim-$(1): $(SCAN_DIR)/$(1).chains $(SCAN_NETLISTS_$(1)) $(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv
-	$$(call run_bench,$(SCAN_DIR)/scan_$(1),scan_shift_$(1)_tb,$(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv $(SCAN_NETLISTS_$(1)),SCAN,+chains=$(SCAN_DIR)/$(1).chains)
+scan-sim-$(1): $(SCAN_CHAINS_$(1)) $(SCAN_NETLISTS_$(1)) $(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv
+	$$(call run_bench,$(dir $(SCAN_CHAINS_$(1)))scan_$(1),scan_shift_$(1)_tb,$(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv $(SCAN_NETLISTS_$(1)),SCAN,+chains=$(SCAN_CHAINS_$(1)))
 
 # the scan data pin of the middle flop of chain 0 tied low in a copy of the netlist
-scan-sim-selftest-$(1): $(SCAN_DIR)/$(1).chains $(SCAN_NETLISTS_$(1)) $(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv checks/break_scan_link.tcl
-	mkdir -p $(SCAN_DIR)/scan_$(1)_broken
-	tclsh checks/break_scan_link.tcl $(firstword $(SCAN_NETLISTS_$(1))) $(SCAN_DIR)/$(1).chains 0 $(SCAN_DIR)/scan_$(1)_broken/broken.v
-	$$(call run_bad_bench,$(SCAN_DIR)/scan_$(1)_broken,scan_shift_$(1)_tb,$(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv $(SCAN_DIR)/scan_$(1)_broken/broken.v $(wordlist 2,9,$(SCAN_NETLISTS_$(1))),SCAN,+chains=$(SCAN_DIR)/$(1).chains,chain 0: .* wrong outputs)
+scan-sim-selftest-$(1): $(SCAN_CHAINS_$(1)) $(SCAN_NETLISTS_$(1)) $(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv checks/break_scan_link.tcl
+	mkdir -p $(dir $(SCAN_CHAINS_$(1)))scan_$(1)_broken
+	tclsh checks/break_scan_link.tcl $(firstword $(SCAN_NETLISTS_$(1))) $(SCAN_CHAINS_$(1)) 0 $(dir $(SCAN_CHAINS_$(1)))scan_$(1)_broken/broken.v
+	$$(call run_bad_bench,$(dir $(SCAN_CHAINS_$(1)))scan_$(1)_broken,scan_shift_$(1)_tb,$(SCAN_BENCH_FILES) checks/scan_shift_$(1)_tb.sv $(dir $(SCAN_CHAINS_$(1)))scan_$(1)_broken/broken.v $(wordlist 2,9,$(SCAN_NETLISTS_$(1))),SCAN,+chains=$(SCAN_CHAINS_$(1)),chain 0: .* wrong outputs)
+
+# the same on the routed netlists
+scan-final-$(1):
+	$$(MAKE) --no-print-directory scan-sim-$(1) $$(FINAL_SCAN)
+
+scan-final-selftest-$(1):
+	$$(MAKE) --no-print-directory scan-sim-selftest-$(1) $$(FINAL_SCAN)
 endef
+FINAL_SCAN = SCAN_STAGE_rpr_span=$(FINAL_STAGE_rpr_span) SCAN_STAGE_polydeuces=$(FINAL_STAGE_polydeuces) SCAN_NETLIST=final.v
 $(eval $(call scan_sim,rpr_span))
 $(eval $(call scan_sim,polydeuces))
+
+# March C- on all eleven SRAMs of the routed chip, started and read over SPI
+BIST_NETLISTS := build/polydeuces/final.v build/rpr_span/final.v
+
+bist-final: checks/bist_tb.sv
+	$(call need_files,$(BIST_NETLISTS))
+	$(call run_bench,$(CHECKS_DIR)/bist_final,bist_tb,checks/bist_tb.sv $(BIST_NETLISTS),BIST,)
+
+# One cell stuck at 1 in one macro at a time, through a model of its own in place of the kit's. Each run
+# must fail and name exactly that macro. The cell moves from run to run, so that the first and last
+# address and data bit and bits across the word are tried.
+BIST_MACROS := 0 1 2 3 4 5 6 7 8 9 10
+BIST_CELL_0 := +stuck_address=0 +stuck_bit=0
+BIST_CELL_1 := +stuck_address=511 +stuck_bit=63
+BIST_CELL_2 := +stuck_address=1 +stuck_bit=7
+BIST_CELL_3 := +stuck_address=510 +stuck_bit=13
+BIST_CELL_4 := +stuck_address=256 +stuck_bit=20
+BIST_CELL_5 := +stuck_address=255 +stuck_bit=27
+BIST_CELL_6 := +stuck_address=421 +stuck_bit=42
+BIST_CELL_7 := +stuck_address=85 +stuck_bit=34
+BIST_CELL_8 := +stuck_address=170 +stuck_bit=49
+BIST_CELL_9 := +stuck_address=341 +stuck_bit=56
+BIST_CELL_10 := +stuck_address=128 +stuck_bit=62
+BIST_PATH_0 := u_span_west/u_ptq.
+BIST_PATH_1 := u_span_west/u_stq.u_ram0
+BIST_PATH_2 := u_span_west/u_stq.u_ram1
+BIST_PATH_3 := u_span_west/u_stq.u_ram2
+BIST_PATH_4 := u_span_east/u_ptq.
+BIST_PATH_5 := u_span_east/u_stq.u_ram0
+BIST_PATH_6 := u_span_east/u_stq.u_ram1
+BIST_PATH_7 := u_span_east/u_stq.u_ram2
+BIST_PATH_8 := u_add_queue.
+BIST_PATH_9 := u_drop_queue.
+BIST_PATH_10 := u_steer_ram.
+BIST_NAME_0 := west PTQ
+BIST_NAME_1 := west STQ 0
+BIST_NAME_2 := west STQ 1
+BIST_NAME_3 := west STQ 2
+BIST_NAME_4 := east PTQ
+BIST_NAME_5 := east STQ 0
+BIST_NAME_6 := east STQ 1
+BIST_NAME_7 := east STQ 2
+BIST_NAME_8 := add queue
+BIST_NAME_9 := drop queue
+BIST_NAME_10 := steering table
+
+bist-final-selftest: $(addprefix bist-final-stuck-,$(BIST_MACROS))
+
+define bist_stuck
+bist-final-stuck-$(1): CHECKS_SRAM_MODEL :=
+bist-final-stuck-$(1): checks/bist_tb.sv checks/bist_stuck_sram.sv
+	$$(call need_files,$(BIST_NETLISTS))
+	$$(call run_bad_bench,$(CHECKS_DIR)/bist_stuck_$(1),bist_tb,checks/bist_tb.sv checks/bist_stuck_sram.sv $(BIST_NETLISTS),BIST,+stuck_macro=$(BIST_PATH_$(1)) $(BIST_CELL_$(1)),failing macros: $(BIST_NAME_$(1))$$$$)
+	test $$$$(grep -c '^stuck cell: ' $(CHECKS_DIR)/bist_stuck_$(1)/sim.log) -eq 1
+endef
+.PHONY: $(addprefix bist-final-stuck-,$(BIST_MACROS))
+$(foreach macro,$(BIST_MACROS),$(eval $(call bist_stuck,$(macro))))
