@@ -105,7 +105,7 @@ if {$level eq "rpr_span"} {
   }
 } else {
   # partition segments, by instance and scan input
-  set partition_file [file join [file dirname $out] rpr_span.chains]
+  set partition_file $::env(CHAIN_PARTITION)
   if {![file exists $partition_file]} { chain_fail "no partition chain file $partition_file" }
   set partition_segments {}
   foreach line [split [read [open $partition_file]] \n] {
