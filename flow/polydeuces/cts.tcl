@@ -27,10 +27,13 @@ set_mode func
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_design_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "regions: [join_region_feeders] cells joined"
+detailed_placement
+# the scan enable's buffers where the regions put them
+repair_design_scan_enable
 detailed_placement
 check_placement -verbose
 global_connect

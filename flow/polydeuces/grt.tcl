@@ -20,10 +20,13 @@ global_route -congestion_report_file $out/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes $out/5_grt_before $scenes
 global_route -start_incremental
-repair_design -cap_margin $repair_cap_margin
+repair_design_scan_enable -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "regions: [join_region_feeders] cells joined"
+detailed_placement
+# the scan enable's buffers where the regions put them
+repair_design_scan_enable -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental
 

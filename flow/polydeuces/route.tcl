@@ -18,10 +18,13 @@ puts "parasitics: [read_spef_inside $out/6_route.spef] port nets left out"
 report_scenes $out/6_route_before $scenes
 remove_fillers
 global_route -start_incremental
-repair_design -cap_margin $repair_cap_margin
+repair_design_scan_enable -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts "regions: [join_region_feeders] cells joined"
+detailed_placement
+# the scan enable's buffers where the regions put them
+repair_design_scan_enable -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_masters
