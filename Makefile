@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 LEVELS := rpr_span polydeuces
 
-.PHONY: all ci ci-bench bench clean
+.PHONY: all ci ci-bench bench clean signoff signoff-layouts
 
 all: ci
 
@@ -18,13 +18,29 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-# the test command of the README: the bench of the top, the bench of the partition where it stands,
-# then the partition's flow through placement with its checks and the early sign-off of both levels
+# the test command of the README: the bench and its coverage of the partition where it stands and of the
+# top, then the partition's flow with its checks and the early sign-off of both levels
 ci: ci-bench ci-flow
 
 ci-bench:
-	signoff run signoff/rpr_span.toml --only lock,design,bench --out build/signoff/rpr_span.ci
-	signoff run signoff/polydeuces.toml --only lock,design,bench --out build/signoff/polydeuces.ci
+	signoff run signoff/rpr_span.toml --only lock,design,bench,coverage --out build/signoff/rpr_span.ci
+	signoff run signoff/polydeuces.toml --only lock,design,bench,coverage --out build/signoff/polydeuces.ci
+
+# Sign-off from the committed files: both levels to GDS, the sign-off command on each, then the
+# project's own checks on the final layouts. Every step runs and the target fails if any did; a level
+# whose verdict is OPEN has only listed misses.
+signoff-layouts:
+	$(MAKE) rpr_span-gds build/rpr_span/rpr_span.lef runs/rpr_span_route.png
+	$(MAKE) polydeuces-finish polydeuces-gds runs/polydeuces_route.png
+
+signoff: signoff-layouts
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) flat-timing FLAT_TOP_DIR=build/signoff/polydeuces FLAT_SPAN_DIR=build/signoff/rpr_span || status=1; \
+	$(MAKE) checks checks-selftest || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

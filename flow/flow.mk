@@ -89,8 +89,9 @@ check-targets-selftest: build/rpr_span/3_place.odb
 # Continuous integration of the layout, in order: the partition from synthesis to placement, which stops on
 # an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; its placed
 # netlist against the RTL; the top's placement on the partition's views; sign-off's early run on both
-# placements; the floorplan and scan targets, and the targets' own negative test. The partition's views
-# are made ahead of the top, whose synthesis reads the timing view when it exists.
+# placements; the floorplan and scan targets, and the targets' own negative test; the four-state
+# simulations and the scan shift through the placed netlists, each with its negative test. The partition's
+# views are made ahead of the top, whose synthesis reads the timing view when it exists.
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) synth-rpr_span
@@ -102,3 +103,5 @@ ci-flow:
 	signoff run signoff/polydeuces.toml --early build/polydeuces/3_place.def --out build/signoff/polydeuces.early
 	$(MAKE) check-targets
 	$(MAKE) check-targets-selftest
+	$(MAKE) fourstate-rtl fourstate-netlist fourstate-selftest
+	$(MAKE) scan-sim-rpr_span scan-sim-polydeuces scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces
