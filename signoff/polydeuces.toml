@@ -142,6 +142,12 @@ reason = "the chip reset and the soft resets enter each domain through its reset
 name = ["u_pad_east_tx_data*/pad", "u_pad_east_tx_ctl/pad", "u_pad_east_tx_clk/pad", "u_pad_west_tx_data*/pad", "u_pad_west_tx_ctl/pad", "u_pad_west_tx_clk/pad", "u_pad_drop_data*/pad", "u_pad_drop_ctl/pad", "u_pad_drop_clk/pad", "u_pad_add_ready/pad", "u_pad_spi_miso/pad", "u_pad_irq_n/pad"]
 reason = "a board load of 10 pF on each output pad, within the pad's timing tables"
 
+# The add_ready register is clocked from a branch of its own off the add_clk root buffer, ahead of the
+# tree's leaves, so that add_ready meets its output budget against add_clk at the client.
+[[timing.offset]]
+name = ["u_add_admission.add_ready$_DFF_PN0_"]
+reason = "launches add_ready from its own clock branch, about 0.8 ns ahead of the add_clk leaves, for the output's pin timing"
+
 # lockup latches where a scan chain changes clock tree
 [[allow]]
 what = "latch"
