@@ -197,5 +197,46 @@ Sign-off clock slew    fails (204.7 ps, typical)   passes
 Sign-off slack         passes                      ``add_ready`` -0.183 ns
 ====================== =========================== ===========================
 
-The top's DRC run had not ended when this was written, and flat timing across both levels has not been
-run on the sign-off outputs.
+The add_ready clock branch and the scan enable
+----------------------------------------------
+
+The ``add_ready`` register sits beside its pad on the south edge, about 1 mm from the ``add_clk`` root,
+and its output is timed against ``add_clk`` at the client's pin. The tree reached it through a chain of
+balancing buffers at 2.50 ns (slow corner), and the pad alone takes 4.5 ns into the board's 10 pF. Moving
+its clock pin up its own branch gained 0.5 ns in one tree and nothing usable in the next, since the tree
+changes with every netlist, and tapping the root's mux directly gave the pin a 0.78 ns edge. The tree stage
+now gives the register a branch of its own from the root buffer, three ``sg13g2_buf_8`` spaced along the
+line to it, and repairs the clock nets after it. Every repair of the top also keeps 0.15 ns of setup in
+hand, the margin by which sign-off had read ``add_ready`` worse than the flow.
+
+The register then launches 0.83 ns ahead of the mean of the ``add_clk`` port registers at the slow corner,
+beyond the 0.5 ns that the clocks check allows such registers, so the sign-off configuration lists it as
+clocked apart for pin timing.
+
+The first run with the branch (``build/signoff/polydeuces.r1``) failed the electrical check on 54 pins of the
+scan enable tree, at up to 3.35 ns against the 2.5 ns slew limit at the slow corner. Every mode holds
+``scan_en`` by case analysis, so no repair after the placement touched its nets, while rebuffering and the
+north strip's region moved its buffers: an ``sg13g2_inv_1`` in the channel drove a buffer in the north strip
+1.1 mm away, which drove loads back beside the partition. Each stage after the placement now runs the
+design repair with ``scan_en`` free, before the timing repair and again after the region moves.
+
+The same netlist also has the FIFO entries as registers of their own (the sign-off RTL reader took the
+array written from six gated clocks as a memory it could not map).
+
+====================== ==================== ====================
+Figure                 Routed views run     Branch and repair
+====================== ==================== ====================
+Flow setup, func slow  -0.085 ns            +0.887 ns
+Flow hold, func fast   +0.107 ns            +0.110 ns
+add_ready flop clock   2.50 ns              1.35 ns
+add_ready slack, flow  -0.085 ns            +0.887 ns
+Sign-off setup         -0.183 ns            +0.729 ns
+Sign-off hold          met                  +0.082 ns
+Sign-off electrical    passes               passes (fails before the scan enable repair)
+Sign-off clocks        passes               passes, add_ready register listed
+====================== ==================== ====================
+
+The flow's final report is ``build/polydeuces/7_finish.slack.rpt``; sign-off's figures come from
+``build/signoff/polydeuces.r2`` (electrical, slack) and ``polydeuces.r3`` (clocks), on the layout of
+commit fa17691. Flat timing across both levels on that layout passes every mode and corner
+(``flat_timing.rst``).
