@@ -37,8 +37,9 @@ runs/polydeuces_route.png: build/polydeuces/7_finish.odb flow/route_picture.tcl
 	  > build/flow/picture_polydeuces_route.log 2>&1
 	test -s $@
 
-# GDS of the chip: the kit's cells, pads, bond pads and SRAMs, the partition's own GDS, then the seal ring
-# round the die
+# GDS of the chip: the kit's cells, pads, bond pads and SRAMs, the partition's own GDS, the seal ring round
+# the die, then fill for the kit's density rules in the top cell. The fill step lists each density rule that
+# is still missed, and sign-off's density deck fails it.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_GDS_INPUTS := --lyt $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.map \
   $(addprefix --lef $(TOP_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef) \
@@ -46,12 +47,16 @@ TOP_GDS_INPUTS := --lyt $(TOP_PLATFORM)/sg13g2.lyt --map $(TOP_PLATFORM)/sg13g2.
   $(addprefix --gds $(TOP_PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds RM_IHPSG13_1P_512x64_c2_bm_bist.gds) \
   --gds build/rpr_span/6_finish.gds
 TOP_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-build/polydeuces/7_finish.gds: build/polydeuces/7_finish.odb flow/common/stream_gds.py build/rpr_span/6_finish.gds
-	rm -f $@ $(@D)/7_finish_unsealed.gds
+build/polydeuces/7_finish.gds: build/polydeuces/7_finish.odb flow/common/stream_gds.py flow/common/top_fill.py build/rpr_span/6_finish.gds
+	rm -f $@ $(@D)/7_finish_unsealed.gds $(@D)/7_finish_sealed.gds
 	$(PYTHON_EXE) flow/common/stream_gds.py --def build/polydeuces/7_finish.def $(TOP_GDS_INPUTS) --out $(@D)/7_finish_unsealed.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(TOP_KLAYOUT) klayout -n sg13g2 -zz -r $(TOP_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=2986 -rd height=2986 -rd input=$(@D)/7_finish_unsealed.gds -rd output=$@ > $(@D)/7_finish.gds.log 2>&1
-	test -s $@
+	  -rd width=2986 -rd height=2986 -rd input=$(@D)/7_finish_unsealed.gds -rd output=$(@D)/7_finish_sealed.gds \
+	  > $(@D)/7_finish.gds.log 2>&1
+	test -s $(@D)/7_finish_sealed.gds
+	$(PYTHON_EXE) flow/common/top_fill.py --gds $(@D)/7_finish_sealed.gds --block rpr_span --out $@ \
+	  > $(@D)/7_finish.fill.log 2>&1 || { tail -20 $(@D)/7_finish.fill.log; rm -f $@; exit 1; }
+	grep '^top_fill: miss' $(@D)/7_finish.fill.log || true
 
 .PHONY: polydeuces-gds
 polydeuces-gds: build/polydeuces/7_finish.gds
