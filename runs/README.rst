@@ -31,6 +31,7 @@ Record                                         Level       Stage  WNS ns    TNS 
 ``rpr_span_route.rst`` (950 x 1,080 um)        rpr_span    final  +0.187    0.00     +0.139   471       250,371   52.5
 ``polydeuces_route.rst`` (run 6)               polydeuces  final  +0.526    0.00     +0.117   238       see file  52.1
 ``polydeuces_route.rst`` (routed views)        polydeuces  final  -0.085    see file +0.107   see file  see file  52.1
+``polydeuces_route.rst`` (clock branch)        polydeuces  final  +0.887    0.00     +0.110   616       see file  52.1
 =============================================  ==========  =====  ========  =======  =======  ========  ========  ======
 
 Hold in the two placement repair rows is after the few hold buffers that the setup repair adds. Final

@@ -240,3 +240,9 @@ The flow's final report is ``build/polydeuces/7_finish.slack.rpt``; sign-off's f
 ``build/signoff/polydeuces.r2`` (electrical, slack) and ``polydeuces.r3`` (clocks), on the layout of
 commit fa17691. Flat timing across both levels on that layout passes every mode and corner
 (``flat_timing.rst``).
+
+The full sign-off run on this layout with the fill of commit 6389725 (``build/signoff/polydeuces.full``)
+passes DRC with the density rules, LVS, IR (VDD 0.70%, VSS 0.53%), power, gate simulation, coverage and
+the partition's level check, and fails one antenna item: a net into the west partition's
+``cfg_mac[33]`` at a Metal3 ratio of 204.8 against 200, which the flow's own antenna check had passed. It
+is listed and waits for an ECO on the routed database.
