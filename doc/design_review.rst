@@ -157,3 +157,29 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        the frame whole and counts ``add_miss``.
      - ``+test=add`` (16-entry collision chain, chain across 511, 17th of a chain, absent and
        unreachable stations)
+
+Status
+------
+
+Every bench run named in the table passes on the RTL, on the synthesized netlist and on the routed
+netlist of the chip from three random starts (sign-off run ``polydeuces.full``, bench and gate
+simulation). The serious findings stand as follows, none of them listed as a miss.
+
+======= ================================================================================================
+Case    Result
+======= ================================================================================================
+OP-1    ``+test=latency`` passes: every probe within the bench's pin-to-pin allowance of 8 core cycles.
+OP-2    ``+test=lengths`` and ``+test=errors`` pass.
+LE-1    ``+test=errors`` and ``+test=wrap`` pass.
+LE-2    ``make model`` finds no violation in any of the three models; ``+test=flap`` and ``+test=wrap``
+        pass.
+LE-3    ``+test=bist`` passes: the start is refused during traffic, March C- passes on all eleven SRAMs
+        and reports a stuck bit in each macro in turn. The routed chip passes March C- on all eleven
+        SRAMs in the project's own BIST simulation (``make bist-final``).
+LE-4    ``+test=resets`` passes, and the four-state simulation of the RTL, the synthesized netlists and
+        the routed netlists shows no control output unknown after reset (``make checks``).
+BU-1    Sign-off's crossing check passes at the top, and slack passes in func, shift and bist at the
+        slow, typical and fast corners on the routed chip, as does flat timing across both levels.
+BU-3    Sign-off hold passes in every mode and corner at both levels: the partition +0.126 ns, the top
+        +0.082 ns, flat +0.083 ns, with the SRAMs' 1.32 V, -55 C view at the fast corner.
+======= ================================================================================================
