@@ -91,3 +91,8 @@ against 1.0%. Power on the workload at the typical corner: 108.3 mW at the top, 
 The top's DRC ran the kit's main rules and its density rules on the filled GDS with no marker beyond the
 986 pad exit notes (Pad.fR) that the command notes and does not count; LVS compared 538,068 instances,
 34,380 nets and 79 ports with no open, short or port fault.
+
+The antenna check alone, run again once its row was listed (build/signoff/polydeuces.antenna)::
+
+    OPEN  antenna      0 of 1 items passed, 86 s
+    SIGNOFF PARTIAL polydeuces (not signed off): 0 passed; open: antenna
