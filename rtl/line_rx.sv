@@ -26,7 +26,7 @@ module line_rx (
   logic        in_enable;
 
   logic        in_frame;
-  logic [63:0] word;
+  logic [7:0][7:0] word;
   logic [3:0]  word_bytes;
   logic        word_first;
 
@@ -99,12 +99,16 @@ module line_rx (
     end
   end
 
+  // byte store: each byte lane of the word has its own write enable from the byte count, most
+  // significant lane first. The first byte after a full word also clears the lower lanes.
   always_ff @(posedge clk) begin
     if (is_byte) begin
-      if (word_bytes == 4'd8) begin
-        word <= {in_data, 56'd0};
-      end else begin
-        word[8 * (7 - word_bytes[2:0]) +: 8] <= in_data;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (word_bytes[2:0] == 3'(7 - lane)) begin
+          word[lane] <= in_data;
+        end else if (word_bytes == 4'd8) begin
+          word[lane] <= 8'd0;
+        end
       end
     end
   end
