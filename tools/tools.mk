@@ -151,3 +151,52 @@ check-tools:
 	for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
 	  command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# line_rx's byte store was restated after the RTL freeze (commit 3ddd155) with one write enable per byte
+# lane: the restated module, synthesized, is proved equal to the frozen RTL. The negative test writes the
+# first byte of a word into the wrong lane and must not prove.
+RESTATED_FROZEN := 3ddd155
+EQ_RESTATED := build/restated
+.PHONY: equiv-restated equiv-restated-selftest
+equiv-restated:
+	$(MAKE) restated-proof RESTATED_DIR=$(EQ_RESTATED)/line_rx RESTATED_RTL=rtl/line_rx.sv
+
+equiv-restated-selftest:
+	mkdir -p $(EQ_RESTATED)/broken
+	sed 's/3.(7 - lane)/3'"'"'(6 - lane)/' rtl/line_rx.sv > $(EQ_RESTATED)/broken/line_rx.sv
+	! cmp -s rtl/line_rx.sv $(EQ_RESTATED)/broken/line_rx.sv
+	if $(MAKE) restated-proof RESTATED_DIR=$(EQ_RESTATED)/broken_proof RESTATED_RTL=$(EQ_RESTATED)/broken/line_rx.sv; then \
+	  echo "the proof passed a line_rx that stores bytes in the wrong lane"; exit 1; \
+	fi
+	echo "equiv-restated-selftest: the broken byte store is refused"
+
+.PHONY: restated-proof
+restated-proof:
+	rm -rf $(RESTATED_DIR) && mkdir -p $(RESTATED_DIR)/eq
+	git show $(RESTATED_FROZEN):rtl/line_rx.sv > $(RESTATED_DIR)/eq/frozen.sv
+	$(GATESYN) --top line_rx --lib $(STDCELL_SLOW_LIB) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --threads 4 --same-polarity --stages $(RESTATED_DIR)/eq/hints -o $(RESTATED_DIR)/eq/netlist.v $(RESTATED_RTL) \
+	  > $(RESTATED_DIR)/synth.log 2>&1 || { tail -20 $(RESTATED_DIR)/synth.log; exit 1; }
+	$(GATESYN) ref --top line_rx --lib $(STDCELL_SLOW_LIB) -o $(RESTATED_DIR)/eq/ref.v $(RESTATED_DIR)/eq/frozen.sv \
+	  > $(RESTATED_DIR)/ref.log 2>&1 || { tail -20 $(RESTATED_DIR)/ref.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['eq/ref.v', 'eq/ref.v.boxes']" \
+	  "  - ['eq/netlist.v', 'eq/ref.v.boxes']" \
+	  "verilog_design1_top: 'line_rx'" \
+	  "verilog_design2_top: 'line_rx'" \
+	  "liberty_files: ['$(STDCELL_SLOW_LIB)']" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "hints: ['eq/hints']" \
+	  "budget_wall_s: 600" \
+	  "threads: 4" \
+	  "report_json: 'eq/report.json'" \
+	  "log_file: 'eq/eqcheck.log'" > $(RESTATED_DIR)/eq/job.yaml
+	cd "$$(realpath $(RESTATED_DIR))" && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "line_rx as restated is not proved equal to the frozen RTL, exit $$status"; exit 1; fi
