@@ -1,5 +1,5 @@
-# chain file: a line "chain INDEX LENGTH INVERTED INPUT OUTPUT", then "flop NAME" from the scan input on
-# and, at the top, "segment INSTANCE INDEX LENGTH" for the partition segment that ends the chain
+# chain file: a line "chain INDEX LENGTH INVERTED INPUT OUTPUT", then, at the top, "segment INSTANCE INDEX
+# LENGTH" for the partition segment that starts the chain, then "flop NAME" in shift order
 
 set level $::env(CHAIN_LEVEL)
 set def $::env(CHAIN_DEF)
@@ -23,8 +23,8 @@ if {$level eq "polydeuces"} {
 read_def $def
 set block [ord::get_db_block]
 
-# Next links of a chain from a net: the scan data pins, partition scan inputs and output ports reached
-# through buffers, inverters, delay cells and lockup latches, each with the parity of the inverters on
+# Next links of a chain from a net: the scan data pins, partition scan inputs, output ports and output
+# pads reached through buffers, inverters, delay cells, lockup latches and the test-mode multiplexers, each with the parity of the inverters on
 # its way. Timing repair may feed a scan data pin from a functional inverter and invert it again.
 proc next_links {net} {
   set links {}
@@ -46,6 +46,12 @@ proc next_links {net} {
         lappend links [list flop $inst $parity]
       } elseif {$master eq "rpr_span" && [string match scan_in* $pin]} {
         lappend links [list partition "[$inst getName] $pin" $parity]
+      } elseif {[[$inst getMaster] isPad] && $pin eq "c2p"} {
+        lappend links [list pad [$inst getName] $parity]
+      } elseif {[string match sg13g2_mux2* $master] && $pin in {A0 A1}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] $parity }
+        }
       } elseif {[regexp {^sg13g2_(buf|dlygate|dllrq|inv)} $master] && $pin in {A D}} {
         set next [expr {[string match sg13g2_inv* $master] ? 1 - $parity : $parity}]
         foreach output [$inst getITerms] {
@@ -57,7 +63,7 @@ proc next_links {net} {
   return $links
 }
 
-# Follows one chain from a net to the given end (a port name, or a partition instance and pin). Returns
+# Follows one chain from a net to the given end (a port name, a pad, or a partition instance and pin). Returns
 # the flops and the parity of the inverters along the chain.
 proc trace_chain {net end} {
   set flops {}
@@ -117,13 +123,19 @@ if {$level eq "rpr_span"} {
     set segment [expr {$k % 2}]
     set pad [$block findInst u_pad_add_data_$k]
     if {$pad eq "NULL"} { chain_fail "no pad u_pad_add_data_$k" }
-    lassign [trace_chain [[$pad findITerm p2c] getNet] [list partition "$partition scan_in\[$segment\]"]] flops inverted
+    set entry [next_links [[$pad findITerm p2c] getNet]]
+    set into [lsearch -exact -all -inline -index 0 $entry partition]
+    if {[lsearch -exact -index 0 $entry flop] >= 0 || [llength $into] != 1 || [lindex $into 0 1] ne "$partition scan_in\[$segment\]"} {
+      chain_fail "add_data\[$k\] does not enter $partition scan_in\[$segment\] alone: $entry"
+    }
+    set start [[[$block findInst $partition] findITerm "scan_out\[$segment\]"] getNet]
+    lassign [trace_chain $start [list pad u_pad_drop_data_$k]] flops inverted
     lassign [lindex $partition_segments $segment] partition_length partition_inverted
     set length [expr {[llength $flops] + $partition_length}]
-    set inverted [expr {($inverted + $partition_inverted) % 2}]
+    set inverted [expr {($inverted + $partition_inverted + [lindex $into 0 2]) % 2}]
     puts $file "chain $k $length $inverted add_data\[$k\] drop_data\[$k\]"
-    foreach flop $flops { puts $file "flop $flop" }
     puts $file "segment $partition $segment $partition_length"
+    foreach flop $flops { puts $file "flop $flop" }
     incr on_chains [llength $flops]
   }
 }

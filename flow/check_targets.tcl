@@ -184,6 +184,12 @@ proc scan_followers {net seen} {
         }
       } elseif {$master eq "rpr_span" && [string match scan_in* $pin]} {
         lappend found [list pin $iterm]
+      } elseif {[string match sg13g2_mux2* $master] && $pin in {A0 A1}} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } elseif {[[$inst getMaster] isPad] && $pin eq "c2p"} {
+        lappend ends [$inst getName]
       }
     }
   }
@@ -364,18 +370,28 @@ proc check_polydeuces {} {
 
   check_layers polydeuces $signal_layers
 
-  # four chains: a top segment and a partition segment each
+  # four chains: a partition segment and a top segment each
   set partition_lengths [partition_segments]
   set ::unlatched 0
   set ::latches 0
   set core_root [clock_root_of_port core_clk]
   set lengths {}
   foreach k {0 1 2 3} partition_length $partition_lengths {
-    set start [[[$block findInst u_pad_add_data_$k] findITerm p2c] getNet]
-    lassign [trace_segment $start $core_root] length end pin
-    set expected [expr {$k < 2 ? "u_span_west" : "u_span_east"}]
-    set ok [expr {$pin ne "" && [[$pin getInst] getName] eq $expected && [[$pin getMTerm] getName] eq "scan_in\[[expr {$k % 2}]\]"}]
-    target $ok "polydeuces: chain $k enters on add_data\[$k\] and reaches $expected scan_in\[[expr {$k % 2}]\] after $length top flops"
+    set partition [expr {$k < 2 ? "u_span_west" : "u_span_east"}]
+    set pin "scan_in\[[expr {$k % 2}]\]"
+    set entry [[[$block findInst u_pad_add_data_$k] findITerm p2c] getNet]
+    set visited {}
+    lassign [scan_followers $entry visited] found
+    set reached [lmap link $found {
+      lassign $link kind iterm
+      expr {$kind eq "pin" ? [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] : [continue]}
+    }]
+    set ok [expr {[llength $found] == 1 && [lindex $reached 0] eq [list $partition $pin]}]
+    target $ok "polydeuces: chain $k enters $partition $pin from add_data\[$k\]"
+    set start [[[$block findInst $partition] findITerm "scan_out\[[expr {$k % 2}]\]"] getNet]
+    lassign [trace_segment $start $core_root] length end
+    target [expr {"u_pad_drop_data_$k" in $end}] \
+      "polydeuces: chain $k leaves $partition scan_out\[[expr {$k % 2}]\] through $length top flops to drop_data\[$k\] (ends at $end)"
     lappend lengths [expr {$length + $partition_length}]
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]

@@ -172,8 +172,8 @@ proc clock_root {inst} {
   return ""
 }
 
-# Top segments: the flops of other clock trees first, cut into equal parts, then those of the core tree, so
-# that every segment hands over to its partition segment on the core tree.
+# Top segments: the flops of the core tree first, cut by location, then those of other clock trees in
+# equal parts, so that every segment takes over from its partition segment on the core tree.
 proc top_scan_segments {flops count band core_root} {
   set core {}
   set others {}
@@ -192,7 +192,7 @@ proc top_scan_segments {flops count band core_root} {
   set segments {}
   for {set k 0} {$k < $count} {incr k} {
     set part [lrange $others [expr {($total * $k) / $count}] [expr {($total * ($k + 1)) / $count - 1}]]
-    lappend segments [concat $part [lindex $core_segments $k]]
+    lappend segments [concat [lindex $core_segments $k] $part]
   }
   return $segments
 }
@@ -220,30 +220,37 @@ proc first_stages_off_changes {segment pattern} {
   return $segment
 }
 
-# Joins each top segment from its input net to a partition's scan input pin (ends: {instance pin}, clocked
-# from block_root), with a lockup latch wherever the chain changes clock tree. Returns the segment lengths and the latch count.
-proc stitch_top_segments {segments starts ends lockup_master block_root} {
+# Hangs each top segment behind a partition's scan output: the segment starts on the output's net
+# (clocked from start_root) and its last flop takes over every load that the net had, the test-mode
+# output path. A lockup latch goes wherever the chain changes clock tree. Returns the segment lengths and
+# the latch count.
+proc stitch_top_tails {segments starts lockup_master start_root} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set latch_master [$db findMaster $lockup_master]
   set tie_master [$db findMaster sg13g2_tiehi]
   set lengths {}
   set latches 0
-  foreach segment $segments start $starts end $ends {
+  foreach segment $segments start $starts {
+    lassign $start name pin
+    set start_pin [[$block findInst $name] findITerm $pin]
+    set previous [$start_pin getNet]
+    set loads [lmap iterm [$previous getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {![llength $loads]} {
+      flow_fail "$name $pin drives no test-mode output path"
+    }
+    foreach load $loads { $load disconnect }
     set segment [first_stages_off_changes $segment $::first_stage_pattern]
-    set previous $start
-    set previous_root ""
+    set previous_root $start_root
     set previous_clock ""
-    foreach inst [concat $segment [list ""]] {
-      if {$inst ne ""} {
-        set root [clock_root $inst]
-        set target [$inst findITerm SCD]
-      } else {
-        lassign $end name pin
-        set root $block_root
-        set target [[$block findInst $name] findITerm $pin]
+    foreach inst $segment {
+      set root [clock_root $inst]
+      if {$root ne $previous_root && $previous_clock eq ""} {
+        flow_fail "the top segment behind $name $pin starts off the core tree"
       }
-      if {$previous_root ne "" && $root ne $previous_root} {
+      if {$root ne $previous_root} {
         incr latches
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
         set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$latches"]
@@ -256,14 +263,18 @@ proc stitch_top_segments {segments starts ends lockup_master block_root} {
         [$latch findITerm Q] connect $out
         set previous $out
       }
+      set target [$inst findITerm SCD]
       $target disconnect
       $target connect $previous
-      if {$inst ne ""} {
-        set previous [[$inst findITerm Q] getNet]
-        set previous_root $root
-        set previous_clock [[$inst findITerm CLK] getNet]
+      set previous [[$inst findITerm Q] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        [$inst findITerm Q] connect $previous
       }
+      set previous_root $root
+      set previous_clock [[$inst findITerm CLK] getNet]
     }
+    foreach load $loads { $load connect $previous }
     lappend lengths [llength $segment]
   }
   list $lengths $latches

@@ -8,17 +8,13 @@ source [file join [file dirname [info script]] .. common top_regions.tcl]
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
 
-# Four chains enter on add_data[3:0]; each runs through a top segment and then a partition segment, and
-# leaves through the partition's scan output to drop_data.
-set block [ord::get_db_block]
-set starts {}
-foreach k {0 1 2 3} {
-  lappend starts [[[$block findInst u_pad_add_data_$k] findITerm p2c] getNet]
-}
-set ends {{u_span_west scan_in[0]} {u_span_west scan_in[1]} {u_span_east scan_in[0]} {u_span_east scan_in[1]}}
+# Four chains enter on add_data[3:0] into the partitions' scan inputs, as the RTL connects them. Each
+# partition's scan output then runs through a top segment, whose last flop drives the test-mode path to
+# drop_data, so that every partition pin keeps its RTL connection.
+set starts {{u_span_west scan_out[0]} {u_span_west scan_out[1]} {u_span_east scan_out[0]} {u_span_east scan_out[1]}}
 set core_root [clock_root_of_port core_clk]
 set segments [top_scan_segments [scan_flops [dict values $scan_flop_map]] $scan_chains $scan_band $core_root]
-lassign [stitch_top_segments $segments $starts $ends $lockup_master $core_root] lengths latches
+lassign [stitch_top_tails $segments $starts $lockup_master $core_root] lengths latches
 puts "scan: top segments of $lengths flops, $latches lockup latches"
 
 # placement with timing, then repair
