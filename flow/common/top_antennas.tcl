@@ -1,7 +1,7 @@
-# A partition's abstract has no antenna values, so the router cannot see the gates behind its inputs nor
-# count its outputs' wires into the gates that they drive. Each such net gets a diode cell: one beside each
-# input pin of the partition, outside its halo, and one beside each gate that an output pin drives. The
-# cells are placed near their pins for the legalizer. Returns the count.
+# The partition's abstract gives the gate area behind each input and the diffusion behind each output, so
+# the router counts both. An input's gate is reached inside the partition only through its upper layers,
+# which lets the charge of the top's lower wires reach it before its own protection does: each input pin
+# gets a diode cell beside it, outside the halo, placed near the pin for the legalizer. Returns the count.
 proc add_partition_antennas {master_name diode_name halo} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster $diode_name]
@@ -12,24 +12,10 @@ proc add_partition_antennas {master_name diode_name halo} {
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lassign [outside_box $box $x $y $margin] x y
-        add_diode $block $diode $net $x $y [incr count]
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {![$load isInputSignal] || [$load getInst] eq $inst} continue
-          set gate [$load getInst]
-          if {[[$gate getMaster] isBlock] || [[$gate getMaster] isPad]} continue
-          lassign [$gate getLocation] x y
-          set cell [add_diode $block $diode $net $x $y [incr count]]
-          # a gate inside a region keeps its diode there
-          if {[$gate getGroup] ne "NULL"} {
-            [$gate getGroup] addInst $cell
-          }
-        }
-      }
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lassign [outside_box $box $x $y $margin] x y
+      add_diode $block $diode $net $x $y [incr count]
     }
   }
   return $count

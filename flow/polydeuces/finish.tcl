@@ -1,5 +1,5 @@
 set stage finish
-set previous_stage 6_route
+set previous_stage 6_eco
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common top_timing.tcl]
 

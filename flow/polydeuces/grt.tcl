@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. common top_timing.tcl]
 source [file join [file dirname [info script]] .. common top_antennas.tcl]
 source [file join [file dirname [info script]] .. common top_regions.tcl]
 
-# diodes at the partitions' pins
+# diodes at the partitions' inputs
 puts "antennas: [add_partition_antennas $partition_master $antenna_master $macro_halo] cells at the partitions"
 detailed_placement
 global_connect
@@ -31,7 +31,7 @@ detailed_placement
 global_route -end_incremental
 
 # antennas of the top's own nets
-repair_antennas $antenna_master
+repair_antennas $antenna_master -ratio_margin $antenna_margin
 check_antennas -report_file $out/5_grt.antenna.rpt
 
 # reports

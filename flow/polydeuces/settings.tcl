@@ -110,6 +110,10 @@ set setup_margin 0.15
 
 # routing
 set antenna_master sg13g2_antennanp
+# Repairs aim 10% under the limit, because a net that the final repairs reroute may grow past a repair
+# that met the limit exactly.
+set antenna_margin 10
+set antenna_eco_rounds 3
 # Outputs of the partitions drive long nets to the north strip against a limit of 0.3 pF. Sign-off reads
 # the slow corner with 12% more capacitance than the flow's extraction, and passed the limit by up to
 # 0.03 pF with this margin on the estimates alone, so the repair on extracted wires keeps it too.
