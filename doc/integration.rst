@@ -136,19 +136,97 @@ generated yet, so no pattern count or fault coverage is given.
 Hand-off views
 --------------
 
-================================ ================================================================
-View                             Contents
-================================ ================================================================
-GDS                              the chip with seal ring and fill, partitions and SRAMs merged
-LEF                              the chip's abstract, and the partition's abstract
-Liberty                          timing views of the partition at the three corners
-netlist                          the final Verilog netlist of each level, scan chains stitched
-SPEF                             extracted parasitics of each level at each corner
-SDC                              constraints of both levels for ``func``, ``shift`` and ``bist``
-bond list                        pads by lead in the order above
-BIST and scan note               this section
-================================ ================================================================
+``make handoff`` writes the views of the chip (``polydeuces``) and of the partition (``rpr_span``) into
+``build/handoff/<level>/``. It takes them from the final layouts in the build folder of the checkout, so
+the views come from the commit that builds them. It does not rebuild a layout. It stops when a final
+database, GDS or partition view is missing, or when a GDS or partition view is older than the database it
+was made from.
 
-The Makefile builds these views from a clean checkout. SRAM timing at the fast corner rests on the
-macro's 1.32 V, -55 C view, since the kit has none at -40 C, and figures at its pins at that corner
-are estimates.
+======================== ============================ ===========================================================
+View                     File                         Contents
+======================== ============================ ===========================================================
+GDS                      ``<level>.gds``              The final layout. The chip's has the seal ring and fill,
+                                                      with the partition, SRAM, pad and bond pad layouts merged.
+LEF                      ``<level>.lef``              The abstract with outline, pins and blockages. The
+                                                      partition's is the one that the chip was placed with.
+Liberty                  ``<level>_<corner>.lib``     Timing view at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+                                                      ``fast_1p32V_m40C``. The partition's are those that the
+                                                      chip was built and signed off with.
+Netlist                  ``<level>.v``                Final Verilog netlist with the scan chains stitched. Fill
+                                                      and decap cells are left out, and so are the bond pads,
+                                                      pad ring corners and pad fillers, which have no timing view.
+Netlist with supplies    ``<level>_pg.v``             The same netlist with every supply connection, and with
+                                                      the fill and decap cells.
+SPEF                     ``<level>_<corner>.spef``    Parasitics of the final layout at each corner.
+SDC                      ``<level>_<mode>.sdc``       Constraints of ``func``, ``shift`` and ``bist``, one file a
+                                                      mode.
+======================== ============================ ===========================================================
+
+The chip's netlist holds the partition as the cell ``rpr_span`` (``u_span_west`` and ``u_span_east``), whose
+netlist, views and parasitics are the partition's own. The chip's abstract has 79 pins. Each of the 75
+signal pins is the port shape of the final layout, a 70 x 3 um Metal5 rectangle at the inner edge of its
+bond pad. Each supply pin (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``) is the set of its bond pads on TopMetal2.
+
+Timing views and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are made and read with the cell Liberty of the flow platform, whose standard cells are at
+revision 0.1.3, as the layout and sign-off are. The kit's own copy in ``libs.ref`` is at revision 0.1.4 and
+gives other delays, so it must not be used to time the hand-off netlists.
+
+Each SDC is the level's constraint file, read in a timer session on the final database with the mode set,
+and written out again. It stands alone, without the mode variable or sign-off's helper, names every object
+in full and propagates every clock. The partition's port delays count from a register near the mean clock
+arrival, which the file names. That register is chosen once, at the slow corner with the slow SPEF, while
+sign-off chooses it afresh at each corner, so hold slack at the partition's ports can read a few
+picoseconds apart from sign-off's.
+
+The chip's timing views are written one corner a session, in the ``func`` mode with the SPEF of that corner.
+The driving cells of the SDC are left out, because the model would count their delay into every arc. Like
+the partition's views, they leave out exceptions with ``-through`` or ``-to`` (the bound on ``irq_n`` and the
+scan data pins, for example), so on those paths they can be tighter than the layout.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF files are extracted in the flow from the final database with the kit's OpenRCX rules
+(``IHP_rcx_patterns.rules``), which are the rules that sign-off reads. Sign-off times the slow corner with
+12% more capacitance than the rules give and the fast corner with 12% less. Each file carries that share as
+its capacitance unit (``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF``), so a reader that honours the unit sees
+sign-off's corners. The chip's files leave out the 75 nets from its ports to the pads' ``pad`` pins. Their
+metal is the bond pad and the pad cell's pin, which the pad's Liberty already counts, and sign-off leaves
+them out as well.
+
+Checks
+~~~~~~
+
+Each view is read back as its user reads it. The timer only warns of an object that matches nothing, so a
+read passes only when its log has its PASS line and no warning or error. Warnings that name a kit file are
+the kit's own (its pad LEF has no ``END LIBRARY``) and are not counted. ``make handoff-check`` runs the reads
+alone.
+
+============================ =============================================== ==========================================
+View                         Read by                                         Passes when
+============================ =============================================== ==========================================
+LEF                          the router, on the kit's technology LEF alone   the level's macro is defined with pins
+Liberty                      the timer, alone                                the level's cell is defined with pins
+Netlist and each SDC         the timer, with the slow Liberty of the cells,  the netlist links, and the SDC reads and
+                             SRAM, pads and partition                        defines a clock
+Netlist and the SPEF files   the timer, with the same Liberty                each file reads, and every driver is
+                                                                             annotated but those of the chip's port
+                                                                             nets
+Netlist with supplies        the router, with the cells' LEF and Liberty     the netlist links, and every supply pin
+                                                                             is on a net
+============================ =============================================== ==========================================
+
+``make handoff-selftest`` must see each read refuse a broken copy of a view: the chip's ``func`` SDC with
+``add_ready`` renamed, the partition's netlist with one cell on an unknown master, its netlist with supplies
+with one ``VDD`` pin left open, its slow SPEF with a port net renamed, its abstract cut short, and its slow
+Liberty with the cell renamed.
+
+The GDS is copied as sign-off checked it and is not read back here. The reads match names, and do not
+compare delays or capacitances with sign-off.
+
+The bond list by lead follows the pad order in *Pads* above, and the note for the tester is *BIST and scan
+for the tester*. SRAM timing at the fast corner rests on the macro's 1.32 V, -55 C view, since the kit has
+none at -40 C, and figures at its pins at that corner are estimates.
