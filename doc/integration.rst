@@ -121,16 +121,17 @@ chains enter on ``add_data[3:0]`` (chain n on bit n) and leave on ``drop_data[3:
 be held high during shift and capture unless a pattern tests it. The SRAMs are not in the chains and
 are tested by BIST.
 
-================ ============ ============== ================
-Chain            Top flops    Partition      Length
-================ ============ ============== ================
-0                1,737        1,160 (west)   2,897
-1                1,738        1,161 (west)   2,899
-2                1,737        1,160 (east)   2,897
-3                1,738        1,161 (east)   2,899
-================ ============ ============== ================
+================ ============== ============ ================
+Chain            Partition      Top flops    Length
+================ ============== ============ ================
+0                1,160 (west)   1,737        2,897
+1                1,161 (west)   1,738        2,899
+2                1,160 (east)   1,737        2,897
+3                1,161 (east)   1,738        2,899
+================ ============== ============ ================
 
-These lengths are those of the placed netlist, with 8 lockup latches. No test pattern set has been
+Each chain shifts through its partition segment first and then through the top's flops. The lengths
+are those of the routed netlist, with 8 lockup latches. No test pattern set has been
 generated yet, so no pattern count or fault coverage is given.
 
 Hand-off views

@@ -486,13 +486,16 @@ Test and BIST
 
 The design has full scan with four chains, within 5% of each other in length. In ``test_mode`` the
 chains enter on ``add_data[3:0]`` and leave on ``drop_data[3:0]``. Each partition declares two scan
-segments, and each chain is one top segment followed by one partition segment. A chain that changes
+segments, and each chain is one partition segment followed by one top segment: ``add_data[n]`` enters
+the partition's scan input as the RTL connects it, and the top's flops follow the partition's scan
+output, those of the core tree first, the last of them driving the test-mode path to ``drop_data[n]``.
+Every partition pin therefore keeps its RTL connection after layout. A chain that changes
 clock tree gets a lockup latch, and no chain ends on the first stage of a synchronizer. Clock gates
 are ``sg13g2_slgcp_1`` inside ``clock_gate``, enabled by ``scan_en`` in test.
 
-At placement the four chains hold 2,897, 2,899, 2,897 and 2,899 flops, each 1,737 or 1,738 top flops
-followed by a partition segment of 1,160 or 1,161, with 11,592 scan flops and 8 lockup latches in all
-(*Placement timing repair* run record).
+At placement the four chains hold 2,897, 2,899, 2,897 and 2,899 flops, each a partition segment of
+1,160 or 1,161 followed by 1,737 or 1,738 top flops, with 11,592 scan flops and 8 lockup latches in all
+(``make check-targets``).
 
 ``mbist`` runs March C- on all eleven macros in parallel through their BIST ports at core clock:
 {up w0}, {up r0 w1}, {up r1 w0}, {down r0 w1}, {down r1 w0}, {down r0}, with one data bit fanned out
