@@ -34,9 +34,53 @@ module bist_tb;
   realtime sample_from;
   realtime sample_to;
 
+  // With +dump=FILE the clocks, the held inputs, the reset, every transfer and the bits that the bench
+  // checks of each read are also written for the tester.
+  int dump;
+  int transfers = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("dump=%s", path)) begin
+      dump = $fopen(path, "w");
+      if (dump == 0) begin
+        $error("BIST FAIL cannot write the dump %s", path);
+        $finish;
+      end
+      $fdisplay(dump, "clock core_clk %0d", int'(CORE_PERIOD / 1ps));
+      $fdisplay(dump, "clock line_clk %0d", int'(2 * LINE_HALF / 1ps));
+      $fdisplay(dump, "clock east_rx_clk %0d", int'(2 * LINE_HALF / 1ps));
+      $fdisplay(dump, "clock west_rx_clk %0d", int'(2 * LINE_HALF / 1ps));
+      $fdisplay(dump, "clock add_clk %0d", int'(2 * LINE_HALF / 1ps));
+      $fdisplay(dump, "clock spi_sck %0d", int'(2 * SCK_HALF / 1ps));
+    end
+  end
+
+  // the held inputs as the chip's ports see them at the release of the reset
+  task automatic dump_held();
+    if (dump != 0) begin
+      $fdisplay(dump, "hold test_mode %b scan_en %b", dut.test_mode, dut.scan_en);
+      $fdisplay(dump, "hold east_rx_data %b east_rx_ctl %b", dut.east_rx_data, dut.east_rx_ctl);
+      $fdisplay(dump, "hold west_rx_data %b west_rx_ctl %b", dut.west_rx_data, dut.west_rx_ctl);
+      $fdisplay(dump, "hold add_data %b add_ctl %b", dut.add_data, dut.add_ctl);
+      $fdisplay(dump, "hold span_fail_east %b span_fail_west %b", dut.span_fail_east, dut.span_fail_west);
+      $fdisplay(dump, "hold span_degrade_east %b span_degrade_west %b", dut.span_degrade_east,
+                dut.span_degrade_west);
+      $fdisplay(dump, "release rst_n %0d", int'($realtime / 1ps));
+    end
+  endtask
+
+  task automatic dump_check(input logic [31:0] mask);
+    if (dump != 0) begin
+      $fdisplay(dump, "check %0d %h", transfers, mask);
+    end
+  endtask
+
   task automatic spi_transfer(input logic [47:0] bits_out, input int edges, output logic [31:0] bits_in);
+    realtime start;
     bits_in = '0;
     spi_cs_n = 1'b0;
+    start = $realtime;
     #(SCK_HALF);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       spi_mosi = (edge_number <= 48) ? bits_out[48 - edge_number] : 1'b0;
@@ -56,6 +100,11 @@ module bist_tb;
     spi_mosi = 1'b0;
     #(SCK_HALF);
     spi_cs_n = 1'b1;
+    transfers++;
+    if (dump != 0) begin
+      $fdisplay(dump, "spi %0d %0d %0d %s %h %h", transfers, int'(start / 1ps), int'($realtime / 1ps),
+                bits_out[47] ? "read" : "write", bits_out[39:32], bits_out[47] ? bits_in : bits_out[31:0]);
+    end
     #(2 * SCK_HALF);
   endtask
 
@@ -91,8 +140,10 @@ module bist_tb;
     $timeformat(-9, 1, " ns", 12);
     #(RESET_TIME);
     rst_n = 1'b1;
+    dump_held();
     #(200ns);
     spi_read(REG_ID, id);
+    dump_check('1);
     if (id !== ID_VALUE) begin
       fail($sformatf("ID read %h, wanted %h", id, ID_VALUE));
     end
@@ -113,6 +164,9 @@ module bist_tb;
       if (reads == 1 && status[1:0] !== 2'b01) begin
         fail($sformatf("status 0x%h at the first read after the start, wanted busy", status));
       end
+      if (reads == 1) begin
+        dump_check(32'h3);
+      end
       if (status[0] === 1'b1) begin
         busy_until = sample_from;
       end
@@ -124,6 +178,7 @@ module bist_tb;
     if (status[3:0] !== 4'b1010) begin
       fail($sformatf("status 0x%h at the end, wanted done and pass, neither busy nor refused", status));
     end
+    dump_check(32'hF);
 
     // the run length, within what the polling can tell
     earliest = RUN_CYCLES * CORE_PERIOD;
@@ -133,6 +188,7 @@ module bist_tb;
     end
 
     spi_read(REG_BIST_RESULT, result);
+    dump_check('1);
     failing = "";
     for (int k = 0; k < MACROS; k++) begin
       if (result[k] !== 1'b0) begin
@@ -147,6 +203,7 @@ module bist_tb;
     end
 
     spi_read(REG_IRQ_STATUS, irq);
+    dump_check(32'h20);
     if (irq[5] !== 1'b1) begin
       fail($sformatf("IRQ_STATUS 0x%h without the BIST done bit", irq));
     end
@@ -156,6 +213,10 @@ module bist_tb;
     end else begin
       $display("BIST PASS March C- on all %0d macros, status 0x%h, result 0x%h, ID %h", MACROS, status,
                result[10:0], id);
+    end
+    if (dump != 0) begin
+      $fdisplay(dump, "end %0d", transfers);
+      $fclose(dump);
     end
     $finish;
   end

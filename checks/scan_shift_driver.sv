@@ -2,6 +2,8 @@ module scan_shift_driver #(
   parameter int CHAINS = 2
 ) (
   output logic              clk,
+  output logic              scan_en,
+  output logic              test_mode,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
@@ -18,6 +20,10 @@ module scan_shift_driver #(
   int  errors [CHAINS];
   int  longest;
   int  cycles;
+  int  dump;
+  string input_text;
+  string expected_text;
+  string observed_text;
 
   // chain file: "chain INDEX LENGTH INVERTED INPUT OUTPUT" lines, other lines skipped
   task automatic read_chains(string path);
@@ -57,15 +63,20 @@ module scan_shift_driver #(
   // Before a chain's length in cycles its output must still be the unknown start state of its last
   // flop, and from then on the pattern, so a chain one flop shorter or longer fails.
   task automatic check_outputs(int cycle);
+    expected_text = "";
+    observed_text = "";
     for (int k = 0; k < CHAINS; k++) begin
       logic expected;
+      observed_text = {observed_text, $sformatf("%b", scan_out[k])};
       if (cycle < lengths[k]) begin
         expected = 1'bx;
       end else if (cycle < lengths[k] + longest) begin
         expected = pattern[k][cycle - lengths[k]] ^ inverted[k];
       end else begin
+        expected_text = {expected_text, "-"};
         continue;
       end
+      expected_text = {expected_text, $sformatf("%b", expected)};
       if (scan_out[k] !== expected) begin
         if (errors[k] < 5) begin
           $display("chain %0d: after %0d shifts the output is %b, wanted %b", k, cycle, scan_out[k], expected);
@@ -102,14 +113,36 @@ module scan_shift_driver #(
       end
     end
 
+    // With +dump=FILE every cycle is also written for the tester: the pins as the clock rises, the
+    // expected outputs before it (x unknown, - not compared) and the outputs seen.
+    if ($value$plusargs("dump=%s", path)) begin
+      dump = $fopen(path, "w");
+      if (dump == 0) begin
+        $error("SCAN FAIL cannot write the dump %s", path);
+        $finish;
+      end
+      $fdisplay(dump, "period_ps %0d", int'(2 * HALF_PERIOD / 1ps));
+      for (int k = 0; k < CHAINS; k++) begin
+        $fdisplay(dump, "chain %0d %0d %0d", k, lengths[k], inverted[k]);
+      end
+    end
+
     // inputs change and outputs are sampled while the clock is low
     clk = 1'b0;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
     scan_in = '0;
     #(HALF_PERIOD);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       check_outputs(cycle);
+      input_text = "";
       for (int k = 0; k < CHAINS; k++) begin
         scan_in[k] = pattern[k][cycle];
+        input_text = {input_text, $sformatf("%b", scan_in[k])};
+      end
+      if (dump != 0) begin
+        $fdisplay(dump, "cycle %0d %b %b %s %s %s", cycle, scan_en, test_mode, input_text, expected_text,
+                  observed_text);
       end
       #(HALF_PERIOD);
       clk = 1'b1;
@@ -131,6 +164,10 @@ module scan_shift_driver #(
       $error("SCAN FAIL %0d of %0d chains", failed, CHAINS);
     end else begin
       $display("SCAN PASS %0d chains, %0d shifts", CHAINS, cycles);
+    end
+    if (dump != 0) begin
+      $fdisplay(dump, "end %0d", cycles);
+      $fclose(dump);
     end
     $finish;
   end
