@@ -33,6 +33,35 @@ proc join_region_feeders {} {
       }
     }
   }
+  incr joined [join_region_inliers]
+  return $joined
+}
+
+# A cell that a repair put down inside a region's outline joins the region's group, so that the legalizer
+# keeps it where the repair meant it. Pushed out, the buffers of a net that crosses the north strip stood
+# along its lower edge, and the repairs strung dozens of them between the pads and the core. Returns the
+# count.
+proc join_region_inliers {} {
+  set joined 0
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    if {$group eq ""} continue
+    set boxes [$region getBoundaries]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED UNPLACED}} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isPad] || [$master isSequential] || [$master getType] ne "CORE"} continue
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
   return $joined
 }
 

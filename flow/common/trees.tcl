@@ -130,3 +130,63 @@ proc clock_branch {inst_name pin_name master spacing prefix} {
   }
   return $count
 }
+
+# Builds a buffer tree under a net whose loads lie all round the partitions. The loads are parted into
+# zones (above the blocks, below them, and in their band by the block centres to the left), each zone gets
+# a tree of its own under a buffer at its loads' centre, and the driver feeds the zone buffers. A tree by
+# location alone put loads from both sides of a partition under one buffer, whose wire the repairs then
+# led round the block through dozens of buffers. Returns the number of buffers.
+proc zoned_buffer_tree {net master fanout prefix block_master} {
+  set block [ord::get_db_block]
+  set centres {}
+  set bottom ""
+  set top ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+    set top [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
+  }
+  if {![llength $centres]} {
+    flow_fail "no instance of $block_master to part the loads of [$net getName] by"
+  }
+  set zones [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      flow_fail "load [[$iterm getInst] getName] of [$net getName] has no place"
+    }
+    if {$y >= $top} {
+      set zone north
+    } elseif {$y <= $bottom} {
+      set zone south
+    } else {
+      set zone band[llength [lmap centre $centres { expr {$centre < $x ? 1 : [continue]} }]]
+    }
+    dict lappend zones $zone [list $x $y $iterm]
+  }
+  set buffer_master [[ord::get_db] findMaster $master]
+  set count 0
+  dict for {zone sinks} $zones {
+    if {[llength $sinks] < 2} continue
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$zone]
+    set out [odb::dbNet_create $block ${prefix}_${zone}_net]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $sinks {
+      lassign $entry x y iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    incr count [expr {1 + [buffer_tree $out $master $fanout ${prefix}_$zone]}]
+  }
+  return $count
+}

@@ -34,6 +34,13 @@ puts "regions: [join_region_feeders] cells joined"
 detailed_placement
 # the scan enable's buffers where the regions put them
 repair_design_scan_enable
+puts "regions: [join_region_inliers] cells joined"
+detailed_placement
+# The design repair after legalization strings buffers on long reset and scan nets, some of them on timed
+# paths, so setup and hold are repaired once more.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "regions: [join_region_feeders] cells joined"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -27,6 +27,13 @@ puts "regions: [join_region_feeders] cells joined"
 detailed_placement
 # the scan enable's buffers where the regions put them
 repair_design_scan_enable -cap_margin $repair_cap_margin
+puts "regions: [join_region_inliers] cells joined"
+detailed_placement
+# The design repair after legalization strings buffers on long reset and scan nets, some of them on timed
+# paths, so setup and hold are repaired once more.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "regions: [join_region_feeders] cells joined"
 detailed_placement
 global_route -end_incremental
 

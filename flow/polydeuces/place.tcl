@@ -21,10 +21,10 @@ puts "scan: top segments of $lengths flops, $latches lockup latches"
 global_placement -density $place_density -timing_driven -skip_io
 
 # Each domain's reset leaves its synchronizer's bypass multiplexer for up to thousands of registers, and
-# the design repair would string its buffers into a chain. Each gets a tree by location instead. So does
-# the chip reset, which runs from its pad to every domain's synchronizer and to the SPI registers: left
-# to the repairs, its buffers stood at the north strip's lower edge and the east domain's recovery path
-# passed about 80 of them.
+# the design repair would string its buffers into a chain. Each gets a tree by location instead, zone by
+# zone round the partitions. So does the chip reset, which runs from its pad to every domain's
+# synchronizer and to the SPI registers: left to the repairs, its buffers stood at the north strip's lower
+# edge and the east domain's recovery path passed about 80 of them.
 # The loads in the north strip get a branch of their own, since a tree by location would mix them with
 # loads on the far side of the partitions.
 foreach driver_pin $reset_drivers {
@@ -32,7 +32,7 @@ foreach driver_pin $reset_drivers {
   set prefix reset_tree_[string map {. _} $driver]
   set net [spread_net [[[[ord::get_db_block] findInst $driver] findITerm [file tail $driver_pin]] getNet]]
   set branch [region_branch $net $reset_buffer ${prefix}_region]
-  set buffers [buffer_tree $net $reset_buffer $reset_fanout $prefix]
+  set buffers [zoned_buffer_tree $net $reset_buffer $reset_fanout $prefix $partition_master]
   if {$branch ne "NULL"} {
     incr buffers [buffer_tree $branch $reset_buffer $reset_fanout ${prefix}_region]
   }
