@@ -66,10 +66,9 @@ Chain Scan in (lead)  Scan out (lead)  Partition segment Top flops  Length (flop
 3     add_data[3] 44  drop_data[3] 31  east 1, 1,161     1,738      2,899
 ===== =============== ================ ================= ========== ==============
 
-The lengths are those that ``checks/scan_chains.tcl`` traced in the final layouts in the
-``make tester-files`` run (``build/polydeuces/7_finish.def``, SHA-256 96c59f865e81a22f, with
-``build/rpr_span/6_finish.def``, SHA-256 b45146e2a24c53e3), and the shift simulation of the same run
-saw every chain's data leave after exactly its length.
+The lengths are those that ``checks/scan_chains.tcl`` traced in the final layouts of the release
+sign-off run (``make tester-files`` within ``make signoff``, at the commit that the README names), and
+the shift simulation of the same run saw every chain's data leave after exactly its length.
 
 Shift
 ~~~~~

@@ -2,7 +2,6 @@
 """Bond list of the chip by package lead, written from the floorplan and held to the final layout."""
 
 import argparse
-import hashlib
 import os
 import re
 import sys
@@ -374,14 +373,6 @@ def wrap(lines):
     return wrapped
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def generate(arguments):
     order = read_pad_order(arguments.settings)
     pads = read_rtl_pads(arguments.rtl)
@@ -438,7 +429,7 @@ def generate(arguments):
         "The pad order of each edge is the floorplan's (``pad_order`` in "
         f"``{arguments.settings}``), and the pad cells and ports are those of ``{arguments.rtl}``. "
         "Positions are the centres of the 70 um bond pads in um, from the die's south-west corner, as the "
-        f"final layout places them (``{layout_name}``, SHA-256 {sha256(arguments.layout)[:16]}). "
+        f"final layout places them (``{layout_name}``), where the floorplan fixes them. "
         "Supply pads join the pad ring's rails: VDD and VSS are the 1.2 V core supply, IOVDD and IOVSS "
         "the 3.3 V pad supply. The north edge has no 3.3 V pair and takes IOVDD and IOVSS from the ring.",
         "",
@@ -465,10 +456,10 @@ def read_list(path):
     entries = []
     in_leads = False
     for line in open(path):
-        if line.startswith("Leads"):
+        if line.rstrip() == "Leads":
             in_leads = True
             continue
-        if not in_leads or not re.match(r"^\d", line):
+        if not in_leads or not re.match(r"^\d+ ", line):
             continue
         words = line.split()
         lead = int(words[0])
