@@ -63,18 +63,19 @@ proc read_spef_inside {spef} {
   return $dropped
 }
 
-# Design repair with scan_en free in every mode. Each mode holds scan_en by case analysis (0 in function,
-# 1 in shift), and repairs leave a constant net alone, so its tree would keep whatever slew the timing
-# repairs and region moves left it. Sign-off judges slew on it all the same.
-proc repair_design_scan_enable {args} {
+# Design repair with the test pins free in every mode. Each mode holds scan_en and test_mode by case
+# analysis (1 in shift, 0 otherwise), and repairs leave a constant net alone, so their trees would keep
+# whatever slew the timing repairs and region moves left them. Sign-off judges slew on them all the same.
+proc repair_design_test_pins {args} {
+  set pins [get_ports {scan_en test_mode}]
   foreach mode $::timed_modes {
     set_mode $mode
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis $pins
   }
   repair_design {*}$args
   foreach mode $::timed_modes {
     set_mode $mode
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $pins
   }
   set_mode func
 }

@@ -39,11 +39,11 @@ foreach driver_pin $reset_drivers {
   puts "reset: [$net getName] gets a tree of $buffers buffers"
 }
 estimate_parasitics -placement
-# The scan enable is held at 0 by case analysis, which repairs leave alone. It is freed for the repair,
-# so that it gets a buffer tree, and held again for timing.
-unset_case_analysis [get_ports scan_en]
+# The test pins are held at 0 by case analysis, which repairs leave alone. They are freed for the repair,
+# so that they get buffer trees, and held again for timing.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "regions: [join_region_feeders] cells joined"
 detailed_placement
 

@@ -8,7 +8,7 @@ build/polydeuces/4_cts.odb: build/polydeuces/3_place.odb flow/polydeuces/cts.tcl
 build/polydeuces/5_grt.odb: build/polydeuces/4_cts.odb flow/polydeuces/grt.tcl flow/common/top_antennas.tcl flow/common/top_regions.tcl
 build/polydeuces/6_route.odb: build/polydeuces/5_grt.odb flow/polydeuces/route.tcl flow/common/top_regions.tcl
 build/polydeuces/6_route.odb: flow/common/top_timing.tcl
-build/polydeuces/6_eco.odb: build/polydeuces/6_route.odb flow/polydeuces/eco.tcl
+build/polydeuces/6_eco.odb: build/polydeuces/6_route.odb flow/polydeuces/eco.tcl flow/common/top_timing.tcl flow/common/top_regions.tcl
 build/polydeuces/7_finish.odb: build/polydeuces/6_eco.odb flow/polydeuces/finish.tcl flow/common/top_timing.tcl
 
 .PHONY: polydeuces-cts polydeuces-grt polydeuces-route polydeuces-eco polydeuces-finish
