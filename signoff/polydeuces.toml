@@ -129,6 +129,16 @@ from = ["rst_n"]
 to = ["u_spi.shift", "u_spi.held_wdata", "u_spi.held_addr", "u_spi.held_write", "u_spi.bit_count", "u_spi.req_toggle", "u_spi.miso_q", "u_spi.u_ack_sync.meta", "u_spi.u_ack_sync.q"]
 reason = "the spi_sck logic has no reset synchronizer: it is held in reset while rst_n is low or spi_cs_n is high, and spi_cs_n must be high when rst_n is released"
 
+# The RTL connects add_data[3:0] to the partitions' scan inputs, which only the shift mode reads: in func
+# and bist scan_en is held at 0, so each partition's first scan flop takes its functional data, and in
+# shift every register runs on core_clk.
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["add_data"]
+to = ["u_span_east.scan_in", "u_span_west.scan_in"]
+reason = "scan data, read only in shift mode, where every register runs on core_clk"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
