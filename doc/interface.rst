@@ -203,7 +203,9 @@ these cases:
 * The add domain or the core datapath is reset while it is in progress.
 * It has fewer than 13 bytes, or no bytes at all.
 
-An abandoned or missed frame releases ``add_ready`` at its decision, before its tail has arrived.
+An abandoned or missed frame releases ``add_ready`` at its decision, before its tail has arrived. A
+frame missed at the first entry probed releases it at most 22 ``add_clk`` cycles after its start
+character, and each further entry probed adds one core cycle.
 
 Drop port
 ---------

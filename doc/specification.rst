@@ -348,7 +348,8 @@ Clock (SDC name = port)                         Frequency             Use
                                                                       from ``line_clk``
 =============================================== ===================== ================================
 
-The six source clocks are mutually asynchronous. Every crossing goes through ``cdc_fifo``, a
+The six source clocks are mutually asynchronous. The receive and add clocks may differ from
+``line_clk`` by up to 20 ppm, at any phase. Every crossing goes through ``cdc_fifo``, a
 ``sync_2ff`` or a toggle handshake, and is bounded by the smaller of its two clocks' periods (8.51 ns
 between the core and a 77.76 MHz domain), with hold not timed. The smaller period matters for Gray
 pointers, since the core can step a pointer every 8.51 ns and bits of two successive steps must not
