@@ -200,10 +200,13 @@ proc scan_followers {net seen} {
 # A change of clock tree between two flops must pass a lockup latch; unlatched changes are counted in
 # ::unlatched.
 proc trace_segment {net {block_root ""}} {
-  set visited {}
   set length 0
   set root ""
+  set flops {}
   while {1} {
+    # each hop searches afresh, since a functional path can pass the test-mode multiplexer ahead of the
+    # chain's own end
+    set visited {}
     lassign [scan_followers $net visited] found ends latch
     if {[llength $found] != 1} {
       return [list $length [expr {[llength $ends] ? [join $ends] : "[llength $found] followers"}] ""]
@@ -218,6 +221,10 @@ proc trace_segment {net {block_root ""}} {
     if {$kind eq "pin"} {
       return [list $length "" $next]
     }
+    if {[dict exists $flops [$next getName]]} {
+      return [list $length "a loop at [$next getName]" ""]
+    }
+    dict set flops [$next getName] 1
     incr length
     set net [[$next findITerm Q] getNet]
   }
