@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 LEVELS := rpr_span polydeuces
 
-.PHONY: all ci ci-bench bench clean signoff signoff-layouts
+.PHONY: all ci ci-bench $(addprefix ci-bench-,$(LEVELS)) bench clean signoff signoff-layouts
 
 all: ci
 
@@ -22,13 +22,22 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-# the test command of the README: the bench and its coverage of the partition where it stands and of the
-# top, then the partition's flow with its checks and the early sign-off of both levels
-ci: ci-bench ci-flow
+# CI runs the sign-off command's RTL checks of each level, mutants included, beside the layout flow. The
+# machine's 15 cores are split 6 + 6 + 3 between the three parts by default. Each sign-off run builds the
+# bench three times, for bench, coverage and mutants, and at 2 cores the builds ran one after another.
+# A part that fails does not stop the others, and make fails if any of them failed.
+CI_JOBS ?= 6
+CI_FLOW_THREADS ?= 3
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-bench:
-	signoff run signoff/rpr_span.toml --only lock,design,bench,coverage --out build/signoff/rpr_span.ci
-	signoff run signoff/polydeuces.toml --only lock,design,bench,coverage --out build/signoff/polydeuces.ci
+ci:
+	$(MAKE) -k -j 3 --output-sync=line ci-bench ci-flow \
+	  FLOW_THREADS=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS) CHECKS_THREADS=$(CI_FLOW_THREADS)
+
+ci-bench: $(addprefix ci-bench-,$(LEVELS))
+
+$(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
+	time signoff run signoff/$*.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out build/signoff/$*.ci
 
 # Sign-off from the committed files: both levels to GDS, the sign-off command on each with its figures
 # recorded, then the project's own checks on the final layouts and the hand-off views. Every step runs and

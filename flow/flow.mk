@@ -86,22 +86,22 @@ check-targets-selftest: build/rpr_span/3_place.odb
 	fi
 	grep 'TARGET FAIL rpr_span: u_stq.u_ram0.u_macro is R0, wanted MX' build/flow/selftest/turned_sram.log
 
-# Continuous integration of the layout, in order: the partition from synthesis to placement, which stops on
-# an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply; its placed
-# netlist against the RTL; the top's placement on the partition's views; sign-off's early run on both
-# placements; the floorplan and scan targets, and the targets' own negative test; the four-state
-# simulations and the scan shift through the placed netlists, each with its negative test. The partition's
-# views are made ahead of the top, whose synthesis reads the timing view when it exists.
+# The flow part of CI. The partition is synthesized and placed, which stops on an unconstrained endpoint,
+# an unmatched constraint, an illegal macro or an unconnected supply, then routed for its abstract and timing
+# views, and the top is placed on them. Without the views the top's early run would leave the paths into and
+# out of the partitions unjudged. The checks that follow all run, and the target fails if any of them failed.
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) synth-rpr_span
 	$(MAKE) rpr_span-place
-	$(MAKE) equiv-rpr_span EQ_NETLIST=placed.v EQ_REMOVE_PORTS=scan_out
 	$(MAKE) build/rpr_span/rpr_span.lef
 	$(MAKE) polydeuces-place
-	signoff run signoff/rpr_span.toml --early build/rpr_span/3_place.def --out build/signoff/rpr_span.early
-	signoff run signoff/polydeuces.toml --early build/polydeuces/3_place.def --out build/signoff/polydeuces.early
-	$(MAKE) check-targets
-	$(MAKE) check-targets-selftest
-	$(MAKE) fourstate-rtl fourstate-netlist fourstate-selftest
-	$(MAKE) scan-sim-rpr_span scan-sim-polydeuces scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces
+	status=0; \
+	$(MAKE) equiv-rpr_span EQ_NETLIST=placed.v EQ_REMOVE_PORTS=scan_out || status=1; \
+	signoff run signoff/rpr_span.toml -j $(FLOW_THREADS) --early build/rpr_span/3_place.def --out build/signoff/rpr_span.early || status=1; \
+	signoff run signoff/polydeuces.toml -j $(FLOW_THREADS) --early build/polydeuces/3_place.def --out build/signoff/polydeuces.early || status=1; \
+	$(MAKE) check-targets check-targets-selftest || status=1; \
+	$(MAKE) fourstate-rtl fourstate-netlist fourstate-selftest || status=1; \
+	$(MAKE) scan-sim-rpr_span scan-sim-polydeuces scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces || status=1; \
+	$(MAKE) equiv-restated equiv-restated-selftest || status=1; \
+	exit $$status
