@@ -129,6 +129,13 @@ set scan_data [get_pins -quiet */SCD]
 if {$mode ne "shift" && [llength $scan_data]} {
   # one core period, as the crossings
   set_max_delay -ignore_clock_latency $core_period -to $scan_data
+  # Read flat, with the partitions' own scan flops, the chains enter them from the add_data pads, whose board
+  # delay of 5.8 ns would count into that bound, so those hops take the add_clk period. With the partitions
+  # as their timing views there is no such pin.
+  set entry_data [get_pins -quiet u_span_*/*/SCD]
+  if {[llength $entry_data]} {
+    set_max_delay -ignore_clock_latency $line_period -through [get_pins {u_pad_add_data_0/p2c u_pad_add_data_1/p2c u_pad_add_data_2/p2c u_pad_add_data_3/p2c}] -to $entry_data
+  }
   # no hold check on a pin that is never selected here, inside one clock or across clocks
   set_false_path -hold -to $scan_data
 }
