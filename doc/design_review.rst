@@ -162,8 +162,11 @@ Status
 ------
 
 Every bench run named in the table passes on the RTL, on the synthesized netlist and on the routed
-netlist of the chip from three random starts (sign-off run ``polydeuces.full``, bench and gate
-simulation). The serious findings stand as follows, none of them listed as a miss.
+netlist of the chip from three random starts (sign-off's bench and gate simulation in the release run,
+``build/signoff/polydeuces``). The serious findings stand as follows, none of them listed as a miss.
+The project's cut-through measurement, which came after these cases, finds one miss of its own, listed
+in ``signoff/pending``: a class A frame that reaches the transit input register in the first cycle after
+the PTQ has drained is queued.
 
 ======= ================================================================================================
 Case    Result
@@ -181,5 +184,32 @@ LE-4    ``+test=resets`` passes, and the four-state simulation of the RTL, the s
 BU-1    Sign-off's crossing check passes at the top, and slack passes in func, shift and bist at the
         slow, typical and fast corners on the routed chip, as does flat timing across both levels.
 BU-3    Sign-off hold passes in every mode and corner at both levels: the partition +0.126 ns, the top
-        +0.082 ns, flat +0.083 ns, with the SRAMs' 1.32 V, -55 C view at the fast corner.
+        +0.085 ns, flat +0.085 ns, with the SRAMs' 1.32 V, -55 C view at the fast corner.
 ======= ================================================================================================
+
+Changes after the RTL freeze
+----------------------------
+
+The full sign-off of the first complete layout left one antenna miss at the top and three checks that
+could not compare the top's partitions with the RTL. The changes below closed them. The one RTL change
+restates ``line_rx`` without changing its function, and is proved equal to the frozen RTL.
+
+=============================== ======================================================= =====================================
+Change                          Reason                                                  Test or run
+=============================== ======================================================= =====================================
+Partition abstract gives each   sign-off counted a partition input's gates on every     the flow's antenna check finds sign-off's
+input's gate area on every      layer, the top's router only from Metal4, so a Metal3    violation on the old layout; sign-off's
+layer; diodes at the inputs     ratio of 204.8 passed the flow                           antenna check passes
+only; antenna ECO stage after
+routing
+Top scan segments follow each   layout rewired the partitions' ``scan_in`` pins, which  sign-off ``equiv`` and ``rtl`` pass at the
+partition's scan output         the top's equivalence and RTL checks compare            top; ``make check-targets``,
+                                                                                        ``make checks``
+``line_rx`` byte store with one the mutation flow wrote the variable part-select in a   ``make equiv-restated`` proves it equal to
+write enable per byte lane      form that its simulator misread, so the top drew no     the frozen RTL and refuses a wrong lane;
+                                mutants                                                 the top's mutants run
+Reset trees by zone, repair     the chip reset and the datapath reset missed recovery   sign-off slack and electrical pass
+buffers kept in the north       after the new placement; flop outputs over 300 fF       (``runs/polydeuces_closure.rst``)
+strip, final setup and hold     and slews over the limit at sign-off
+repair, load and slew ECO
+=============================== ======================================================= =====================================

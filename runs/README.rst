@@ -32,6 +32,7 @@ Record                                         Level       Stage  WNS ns    TNS 
 ``polydeuces_route.rst`` (run 6)               polydeuces  final  +0.526    0.00     +0.117   238       see file  52.1
 ``polydeuces_route.rst`` (routed views)        polydeuces  final  -0.085    see file +0.107   see file  see file  52.1
 ``polydeuces_route.rst`` (clock branch)        polydeuces  final  +0.887    0.00     +0.110   616       see file  52.1
+``polydeuces_closure.rst`` (release layout)    polydeuces  final  +0.707    0.00     +0.114   see file  see file  52.1
 =============================================  ==========  =====  ========  =======  =======  ========  ========  ======
 
 Hold in the two placement repair rows is after the few hold buffers that the setup repair adds. Final
