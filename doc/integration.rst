@@ -90,6 +90,22 @@ When the host learns of a span failure (``irq_n``, PROT_STATUS) and has updated 
 sets the steer bit for that span in PROT_CTRL and reloads the hop counts of the steering table. When
 the span recovers it clears the bit.
 
+Known behaviour and limits
+--------------------------
+
+- ``add_ready`` is 1 only while both halves of the add queue can take a maximum frame, so a client frame
+  that waits for one ringlet's egress holds back adds for the other ringlet as well (*Polydeuces-RPR
+  interface*, add_ready).
+- The output pads' Liberty limits (0.7 to 2.6 pF of load, 1.2 ns of slew) lie below the board's 10 pF.
+  Timing uses the pads' delay tables, which reach 10 to 30 pF, at that load; sign-off holds the load to
+  the tables' range and does not judge the slew at those pins.
+- At the fast corner the SRAMs are timed with their 1.32 V, -55 C view, since the kit has none at
+  -40 C, so figures at their pins at that corner are estimates.
+- A class A frame that reaches the transit input register in the first cycle after the PTQ has drained
+  is queued instead of cut through, and leaves about 45 core cycles later than it would have.
+- After a second span failure, isolation was measured at one maximum frame (20,082 ns); the two frames
+  that the specification allows were not seen at the pins.
+
 BIST and scan for the tester
 ----------------------------
 
