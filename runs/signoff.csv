@@ -1,20 +1,22 @@
 name,figure,value
 polydeuces,bench_class_a_lost,0
+polydeuces,bench_isolation_time_ns,20082.2
 polydeuces,bench_line_mbps_min,622.08
-polydeuces,bench_wrap_ineligible_dropped,1
-polydeuces,cell_area_um2,704854
+polydeuces,bench_wrap_ineligible_dropped,0
+polydeuces,bench_wrap_time_ns,20059
+polydeuces,cell_area_um2,706406
 polydeuces,core_area_um2,5.21757e+06
 polydeuces,die_area_um2,8.9162e+06
-polydeuces,excepted_endpoints,36574
-polydeuces,exceptions,12
-polydeuces,hold_slack_ns,0.082354
-polydeuces,max_delays_ns,61.37
+polydeuces,excepted_endpoints,36588
+polydeuces,exceptions,11
+polydeuces,hold_slack_ns,0.084985
+polydeuces,max_delays_ns,48.51
 polydeuces,period_ns,8.51
-polydeuces,power_mw,108.326
-polydeuces,setup_slack_ns,0.728988
-polydeuces,synth_cells,24554
-polydeuces,timed_endpoints,53071
-polydeuces,wire_length_um,3.46165e+06
+polydeuces,power_mw,107.866
+polydeuces,setup_slack_ns,0.632935
+polydeuces,synth_cells,24538
+polydeuces,timed_endpoints,53074
+polydeuces,wire_length_um,3.58893e+06
 rpr_span,bench_class_a_lost,0
 rpr_span,bench_line_mbps_min,622.08
 rpr_span,bench_wrap_ineligible_dropped,1
