@@ -2,7 +2,8 @@
 SHELL := /bin/bash
 LEVELS := rpr_span polydeuces
 
-.PHONY: all ci ci-bench $(addprefix ci-bench-,$(LEVELS)) bench clean signoff signoff-layouts
+.PHONY: all ci ci-bench $(addprefix ci-bench-,$(LEVELS)) bench clean signoff signoff-layouts signoff-release \
+  $(addprefix signoff-release-,$(LEVELS))
 
 all: ci
 
@@ -11,6 +12,7 @@ include tools/checks.mk
 -include flow/flow.mk
 -include model/model.mk
 include checks/flat.mk
+-include checks/drc_extra.mk
 -include flow/handoff.mk
 -include tools/cut_through.mk
 -include tools/tester.mk
@@ -61,6 +63,15 @@ signoff: signoff-layouts
 	$(MAKE) tester-files tester-files-selftest || status=1; \
 	$(MAKE) handoff handoff-selftest || status=1; \
 	exit $$status
+
+# The release bars on the layouts that make signoff built, each level in its own folder, side by side with
+# make -j 2. The kit's extra rules on the top's GDS are make drc-extra.
+RELEASE_JOBS ?= 6
+
+signoff-release: $(addprefix signoff-release-,$(LEVELS))
+
+$(addprefix signoff-release-,$(LEVELS)): signoff-release-%:
+	time signoff run signoff/$*.toml --release -j $(RELEASE_JOBS) --out build/signoff/$*.release
 
 clean:
 	rm -rf build/*
