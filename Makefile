@@ -2,7 +2,8 @@
 SHELL := /bin/bash
 LEVELS := rpr_span polydeuces
 
-.PHONY: all ci ci-bench $(addprefix ci-bench-,$(LEVELS)) bench clean signoff signoff-layouts signoff-release \
+.PHONY: all ci ci-bench $(addprefix ci-bench-,$(LEVELS)) bench clean signoff signoff-layouts \
+  signoff-layout-rpr_span signoff-layout-polydeuces signoff-release \
   $(addprefix signoff-release-,$(LEVELS))
 
 all: ci
@@ -42,20 +43,31 @@ $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 	time signoff run signoff/$*.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out build/signoff/$*.ci
 
 # Sign-off from the committed files: both levels to GDS, the sign-off command on each with its figures
-# recorded, then the project's own checks on the final layouts and the hand-off views. Every step runs and
-# the target fails if any did; a level whose verdict is OPEN has only listed misses. Layouts repeat exactly
-# at a fixed thread count, so they are built at this one.
+# recorded, then the project's own checks on the final layouts and the hand-off views. The partition's
+# sign-off runs while the top is laid out, since the top reads only the partition's own views. Every step
+# runs and the target fails if any did; a level whose verdict is OPEN has only listed misses. Layouts repeat
+# exactly at a fixed thread count, so they are built at this one.
 SIGNOFF_THREADS := 8
+SIGNOFF_SPAN_JOBS ?= 6
 
-signoff-layouts:
+signoff-layouts: signoff-layout-rpr_span signoff-layout-polydeuces
+
+signoff-layout-rpr_span:
 	$(MAKE) FLOW_THREADS=$(SIGNOFF_THREADS) rpr_span-gds build/rpr_span/rpr_span.lef runs/rpr_span_route.png
+
+signoff-layout-polydeuces:
 	$(MAKE) FLOW_THREADS=$(SIGNOFF_THREADS) polydeuces-finish polydeuces-gds runs/polydeuces_route.png
 
-signoff: signoff-layouts
+signoff: signoff-layout-rpr_span
+	mkdir -p build/signoff
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
-	done; \
+	signoff run signoff/rpr_span.toml --record -j $(SIGNOFF_SPAN_JOBS) --out build/signoff/rpr_span \
+	  > build/signoff/rpr_span.log 2>&1 & span=$$!; \
+	$(MAKE) signoff-layout-polydeuces || status=1; \
+	wait $$span || status=1; \
+	cat build/signoff/rpr_span.log; \
+	[ $$status = 0 ] || exit 1; \
+	signoff run signoff/polydeuces.toml --record --out build/signoff/polydeuces || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_DIR=build/signoff/polydeuces FLAT_SPAN_DIR=build/signoff/rpr_span || status=1; \
 	$(MAKE) checks checks-selftest || status=1; \
 	$(MAKE) cut-through-final cut-through-selftest || status=1; \
