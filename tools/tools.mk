@@ -36,6 +36,41 @@ EQ_EXTRA_rpr_span := control_rule: off
 EQ_NETLIST ?= synth.v
 EQ_REMOVE_PORTS ?=
 
+# Writes the checker's job into eq/ of a folder and runs it there. Arguments: folder, failure message. The
+# job is set by the EQ_JOB variables of the calling target, and a job without clock gates, held inputs or
+# extra settings leaves their lines out.
+EQ_JOB_REF = 'eq/ref.v', 'eq/ref.v.boxes'
+EQ_JOB_NETLIST = 'eq/netlist.v', 'eq/ref.v.boxes'
+EQ_JOB_HINTS = 'eq/hints'
+EQ_JOB_WALL_S = $(EQCHECK_WALL_S)
+EQ_JOB_THREADS = $(SYNTH_THREADS)
+define eq_proof
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - [$(EQ_JOB_REF)]" \
+	  "  - [$(EQ_JOB_NETLIST)]" \
+	  "verilog_design1_top: '$(EQ_JOB_TOP)'" \
+	  "verilog_design2_top: '$(EQ_JOB_TOP)'" \
+	  "liberty_files: [$(EQ_JOB_LIBS)]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: [$(EQ_JOB_CLOCKS)]" \
+	  $(if $(EQ_JOB_GATES),"clock_gates: $(EQ_JOB_GATES)") \
+	  "reset: $(EQ_JOB_RESET)" \
+	  "reset_cycles: 4" \
+	  $(if $(EQ_JOB_HELD),"constants: {$(EQ_JOB_HELD)}") \
+	  "hints: [$(EQ_JOB_HINTS)]" \
+	  "budget_wall_s: $(EQ_JOB_WALL_S)" \
+	  "threads: $(EQ_JOB_THREADS)" \
+	  "report_json: 'eq/report.json'" \
+	  "log_file: 'eq/eqcheck.log'" \
+	  $(if $(EQ_JOB_EXTRA),"$(EQ_JOB_EXTRA)") > $(1)/eq/job.yaml
+	cd "$$(realpath $(1))" && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "$(2), exit $$status"; exit 1; fi
+endef
+
 .PHONY: synth synth-rpr_span synth-polydeuces
 
 synth: synth-rpr_span synth-polydeuces
@@ -55,6 +90,13 @@ build/%/synth.v: $(RTL_FILES) constraints/%.sdc tools/synth.tcl
 # folder with every input in eq/ below it. Only exit 0 is a pass. Stitched scan outputs are taken off
 # both the reference and the netlist copy. Reads past the end of the queues' prefetch buffers are x in
 # the RTL, so an x of the reference may take any value.
+equiv-rpr_span equiv-polydeuces: EQ_JOB_TOP = $*
+equiv-rpr_span equiv-polydeuces: EQ_JOB_LIBS = '$(STDCELL_SLOW_LIB)', '$(IO_SLOW_LIB)', '$(SRAM_SLOW_LIB)'
+equiv-rpr_span equiv-polydeuces: EQ_JOB_CLOCKS = $(EQ_CLOCKS_$*)
+equiv-rpr_span equiv-polydeuces: EQ_JOB_GATES = as_enables
+equiv-rpr_span equiv-polydeuces: EQ_JOB_RESET = $(EQ_RESET_$*)
+equiv-rpr_span equiv-polydeuces: EQ_JOB_HELD = scan_en: 0
+equiv-rpr_span equiv-polydeuces: EQ_JOB_EXTRA = $(EQ_EXTRA_$*)
 equiv-%: build/%/synth.v
 	mkdir -p build/$*/eq
 	rm -f build/$*/eq/pass
@@ -67,30 +109,7 @@ equiv-%: build/%/synth.v
 	  sed -i -E -e "1,/\);/{/^\s*$$port,\s*$$/d; s/,\s*$$port\);/);/}" \
 	    -e "s/^(\s*)output(\s+(\[[^]]*\]\s*)?)$$port;/\1wire\2$$port;/" build/$*/eq/netlist.v; \
 	done
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['eq/ref.v', 'eq/ref.v.boxes']" \
-	  "  - ['eq/netlist.v', 'eq/ref.v.boxes']" \
-	  "verilog_design1_top: '$*'" \
-	  "verilog_design2_top: '$*'" \
-	  "liberty_files: ['$(STDCELL_SLOW_LIB)', '$(IO_SLOW_LIB)', '$(SRAM_SLOW_LIB)']" \
-	  "mode: replace" \
-	  "golden_x: dont_care" \
-	  "coarse_cells: true" \
-	  "clock: [$(EQ_CLOCKS_$*)]" \
-	  "clock_gates: as_enables" \
-	  "reset: $(EQ_RESET_$*)" \
-	  "reset_cycles: 4" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['eq/hints']" \
-	  "budget_wall_s: $(EQCHECK_WALL_S)" \
-	  "threads: $(SYNTH_THREADS)" \
-	  "report_json: 'eq/report.json'" \
-	  "log_file: 'eq/eqcheck.log'" \
-	  $(if $(EQ_EXTRA_$*),"$(EQ_EXTRA_$*)") > build/$*/eq/job.yaml
-	cd "$$(realpath build/$*)" && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1; \
-	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "equivalence of $* failed, exit $$status"; exit 1; fi
+	$(call eq_proof,build/$*,equivalence of $* failed)
 	touch build/$*/eq/pass
 
 # The chip's placed netlist with the partition's placed netlist in both instances, against the whole RTL
@@ -99,6 +118,16 @@ equiv-%: build/%/synth.v
 # read as their function (p2c = pad, pad = c2p) and the supply pads as empty cells.
 EQ_CHIP := build/polydeuces/eq_chip
 .PHONY: equiv-chip
+equiv-chip: EQ_JOB_REF = 'eq/ref.v', 'eq/pads.v'
+equiv-chip: EQ_JOB_NETLIST = 'eq/netlist.v', 'eq/rpr_span.v', 'eq/pads.v'
+equiv-chip: EQ_JOB_TOP = polydeuces
+equiv-chip: EQ_JOB_LIBS = '$(STDCELL_SLOW_LIB)', '$(SRAM_SLOW_LIB)'
+equiv-chip: EQ_JOB_CLOCKS = $(EQ_CLOCKS_polydeuces)
+equiv-chip: EQ_JOB_GATES = as_enables
+equiv-chip: EQ_JOB_RESET = $(EQ_RESET_polydeuces)
+equiv-chip: EQ_JOB_HELD = scan_en: 0, test_mode: 0
+equiv-chip: EQ_JOB_HINTS = 'eq/hints_top', 'eq/hints_span'
+equiv-chip: EQ_JOB_EXTRA = $(EQ_EXTRA_polydeuces)
 equiv-chip: build/polydeuces/3_place.odb build/rpr_span/3_place.odb
 	mkdir -p $(EQ_CHIP)/eq
 	rm -rf $(EQ_CHIP)/eq/pass $(EQ_CHIP)/eq/hints_*
@@ -119,30 +148,7 @@ equiv-chip: build/polydeuces/3_place.odb build/rpr_span/3_place.odb
 	for cell in IOPadVdd IOPadVss IOPadIOVdd IOPadIOVss; do \
 	  printf '%s\n' "module sg13g2_$$cell (inout iovdd, inout iovss, inout vdd, inout vss);" "endmodule" >> $(EQ_CHIP)/eq/pads.v; \
 	done
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['eq/ref.v', 'eq/pads.v']" \
-	  "  - ['eq/netlist.v', 'eq/rpr_span.v', 'eq/pads.v']" \
-	  "verilog_design1_top: 'polydeuces'" \
-	  "verilog_design2_top: 'polydeuces'" \
-	  "liberty_files: ['$(STDCELL_SLOW_LIB)', '$(SRAM_SLOW_LIB)']" \
-	  "mode: replace" \
-	  "golden_x: dont_care" \
-	  "coarse_cells: true" \
-	  "clock: [$(EQ_CLOCKS_polydeuces)]" \
-	  "clock_gates: as_enables" \
-	  "reset: $(EQ_RESET_polydeuces)" \
-	  "reset_cycles: 4" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['eq/hints_top', 'eq/hints_span']" \
-	  "budget_wall_s: $(EQCHECK_WALL_S)" \
-	  "threads: $(SYNTH_THREADS)" \
-	  "report_json: 'eq/report.json'" \
-	  "log_file: 'eq/eqcheck.log'" \
-	  "$(EQ_EXTRA_polydeuces)" > $(EQ_CHIP)/eq/job.yaml
-	cd "$$(realpath $(EQ_CHIP))" && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1; \
-	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "equivalence of the placed chip failed, exit $$status"; exit 1; fi
+	$(call eq_proof,$(EQ_CHIP),equivalence of the placed chip failed)
 	touch $(EQ_CHIP)/eq/pass
 
 # the implementation tools that CI needs on the machine
@@ -171,6 +177,12 @@ equiv-restated-selftest:
 	echo "equiv-restated-selftest: the broken byte store is refused"
 
 .PHONY: restated-proof
+restated-proof: EQ_JOB_TOP = line_rx
+restated-proof: EQ_JOB_LIBS = '$(STDCELL_SLOW_LIB)'
+restated-proof: EQ_JOB_CLOCKS = 'clk'
+restated-proof: EQ_JOB_RESET = {rst_n: 0}
+restated-proof: EQ_JOB_WALL_S = 600
+restated-proof: EQ_JOB_THREADS = 4
 restated-proof:
 	rm -rf $(RESTATED_DIR) && mkdir -p $(RESTATED_DIR)/eq
 	git show $(RESTATED_FROZEN):rtl/line_rx.sv > $(RESTATED_DIR)/eq/frozen.sv
@@ -179,24 +191,4 @@ restated-proof:
 	  > $(RESTATED_DIR)/synth.log 2>&1 || { tail -20 $(RESTATED_DIR)/synth.log; exit 1; }
 	$(GATESYN) ref --top line_rx --lib $(STDCELL_SLOW_LIB) -o $(RESTATED_DIR)/eq/ref.v $(RESTATED_DIR)/eq/frozen.sv \
 	  > $(RESTATED_DIR)/ref.log 2>&1 || { tail -20 $(RESTATED_DIR)/ref.log; exit 1; }
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['eq/ref.v', 'eq/ref.v.boxes']" \
-	  "  - ['eq/netlist.v', 'eq/ref.v.boxes']" \
-	  "verilog_design1_top: 'line_rx'" \
-	  "verilog_design2_top: 'line_rx'" \
-	  "liberty_files: ['$(STDCELL_SLOW_LIB)']" \
-	  "mode: replace" \
-	  "golden_x: dont_care" \
-	  "coarse_cells: true" \
-	  "clock: ['clk']" \
-	  "reset: {rst_n: 0}" \
-	  "reset_cycles: 4" \
-	  "hints: ['eq/hints']" \
-	  "budget_wall_s: 600" \
-	  "threads: 4" \
-	  "report_json: 'eq/report.json'" \
-	  "log_file: 'eq/eqcheck.log'" > $(RESTATED_DIR)/eq/job.yaml
-	cd "$$(realpath $(RESTATED_DIR))" && $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1; \
-	  status=$$?; grep -h 'Verdict' eq/eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "line_rx as restated is not proved equal to the frozen RTL, exit $$status"; exit 1; fi
+	$(call eq_proof,$(RESTATED_DIR),line_rx as restated is not proved equal to the frozen RTL)
