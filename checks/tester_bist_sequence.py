@@ -1,48 +1,39 @@
 #!/usr/bin/env python3
 """BIST register sequence for the tester, from the dump of the chip's BIST simulation."""
 
-import argparse
 import math
-import sys
 
-from tester_common import DumpError, check_cover, chip_inputs, origin_lines, read_holds, require_pass
+from tester_common import (DumpError, check_cover, chip_inputs, origin_lines, read_bench_dump, require_pass, run,
+                           write_lines)
 
 SPI_PINS = ["spi_cs_n", "spi_mosi"]
 
 
 def read_dump(path):
-    dump = {"clocks": {}, "holds": {}, "hold_groups": [], "release": None, "transfers": [], "checks": {},
-            "end": None}
-    for number, line in enumerate(open(path), 1):
-        words = line.split()
-        if not words:
-            continue
-        if dump["end"] is not None:
-            raise DumpError(f"{path}:{number}: line after the end")
+    dump = {"clocks": {}, "release": None, "transfers": [], "checks": {}}
+
+    def read_line(words, place):
         kind = words[0]
         if kind == "clock" and len(words) == 3:
             dump["clocks"][words[1]] = int(words[2])
-        elif kind == "hold":
-            read_holds(words, dump["holds"], dump["hold_groups"])
         elif kind == "release" and len(words) == 3 and words[1] == "rst_n":
             dump["release"] = int(words[2])
         elif kind == "spi" and len(words) == 7 and words[4] in ("read", "write"):
             if any(letter in words[6].lower() for letter in "xz"):
-                raise DumpError(f"{path}:{number}: transfer data {words[6]} is not fully known")
+                raise DumpError(f"{place}: transfer data {words[6]} is not fully known")
             dump["transfers"].append({"index": int(words[1]), "start": int(words[2]), "end": int(words[3]),
                                       "op": words[4], "address": int(words[5], 16),
                                       "data": int(words[6], 16)})
         elif kind == "check" and len(words) == 3:
             index = int(words[1])
             if index in dump["checks"]:
-                raise DumpError(f"{path}:{number}: transfer {index} is checked twice")
+                raise DumpError(f"{place}: transfer {index} is checked twice")
             dump["checks"][index] = int(words[2], 16)
-        elif kind == "end" and len(words) == 2:
-            dump["end"] = int(words[1])
         else:
-            raise DumpError(f"{path}:{number}: line not understood: {line.rstrip()}")
-    if dump["end"] is None:
-        raise DumpError(f"{path} ends before the bench's end line")
+            return False
+        return True
+
+    read_bench_dump(path, dump, read_line)
     if dump["release"] is None or "core_clk" not in dump["clocks"] or "spi_sck" not in dump["clocks"]:
         raise DumpError(f"{path} lacks the reset release, the core clock or the SPI clock")
     return dump
@@ -102,8 +93,7 @@ def convert(arguments):
           for number, (op, wait, address, data, mask) in enumerate(steps, 1)],
         "end",
     ]
-    with open(arguments.out, "w") as out:
-        out.write("\n".join(lines) + "\n")
+    write_lines(arguments.out, lines)
 
     checked = sum(1 for step in steps if step[0] == "read" and step[4] != "0x00000000")
     total = cycles(transfers[-1]["end"])
@@ -111,20 +101,5 @@ def convert(arguments):
           f"{total} core cycles from the start to the last transfer's end")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--dump", required=True)
-    parser.add_argument("--log", required=True)
-    parser.add_argument("--rtl", default="rtl/polydeuces.sv")
-    parser.add_argument("--netlists", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
-    try:
-        convert(arguments)
-    except (DumpError, OSError, ValueError) as error:
-        print(f"TESTER FAIL {error}")
-        sys.exit(1)
-
-
 if __name__ == "__main__":
-    main()
+    run(convert, __doc__)

@@ -1,8 +1,10 @@
-"""Reading of the bench dumps and the chip's ports, shared by the tester file converters."""
+"""Reading of the bench dumps, the chip's ports and the command line, shared by the tester file converters."""
 
+import argparse
 import hashlib
 import os
 import re
+import sys
 
 
 class DumpError(Exception):
@@ -57,6 +59,27 @@ def read_holds(words, holds, groups):
         groups.append((name, value))
 
 
+def read_bench_dump(path, dump, read_line):
+    """Fills dump from a bench dump: the hold and end lines here, every other line by read_line(words, place),
+    which returns False for a line it does not know."""
+    dump.update(holds={}, hold_groups=[], end=None)
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if dump["end"] is not None:
+            raise DumpError(f"{path}:{number}: line after the end")
+        if words[0] == "hold":
+            read_holds(words, dump["holds"], dump["hold_groups"])
+        elif words[0] == "end" and len(words) == 2:
+            dump["end"] = int(words[1])
+        elif not read_line(words, f"{path}:{number}"):
+            raise DumpError(f"{path}:{number}: line not understood: {line.rstrip()}")
+    if dump["end"] is None:
+        raise DumpError(f"{path} ends before the bench's end line")
+    return dump
+
+
 def check_cover(inputs, driven, source):
     """Every input of the chip driven in exactly one way."""
     faults = []
@@ -98,3 +121,25 @@ def origin_lines(script, dump, netlists, what):
             raise DumpError(f"no netlist {netlist}")
         lines.append(f"#   {netlist} (SHA-256 {sha256(netlist)})")
     return lines
+
+
+def write_lines(path, lines):
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+def run(convert, description, options=()):
+    """Command line of a converter: the dump, the bench log, the given options, the RTL, the netlists and
+    the file to write. A failure is one TESTER FAIL line and exit 1."""
+    parser = argparse.ArgumentParser(description=description)
+    for option in ("--dump", "--log", *options):
+        parser.add_argument(option, required=True)
+    parser.add_argument("--rtl", default="rtl/polydeuces.sv")
+    parser.add_argument("--netlists", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        convert(arguments)
+    except (DumpError, OSError, ValueError) as error:
+        print(f"TESTER FAIL {error}")
+        sys.exit(1)

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 """Chain flush pattern for the tester, from the dump of the chip's scan shift simulation."""
 
-import argparse
-import sys
-
-from tester_common import DumpError, check_cover, chip_inputs, origin_lines, read_holds, require_pass
+from tester_common import (DumpError, check_cover, chip_inputs, origin_lines, read_bench_dump, require_pass, run,
+                           write_lines)
 
 INPUT_PINS = ["scan_en", "test_mode"]
 
@@ -24,31 +22,23 @@ def read_chain_file(path):
 
 
 def read_dump(path):
-    dump = {"period_ps": None, "chains": {}, "holds": {}, "hold_groups": [], "follows": {}, "cycles": [],
-            "end": None}
-    for number, line in enumerate(open(path), 1):
-        words = line.split()
-        if not words:
-            continue
-        if dump["end"] is not None:
-            raise DumpError(f"{path}:{number}: line after the end")
+    dump = {"period_ps": None, "chains": {}, "follows": {}, "cycles": []}
+
+    def read_line(words, place):
         kind = words[0]
         if kind == "period_ps" and len(words) == 2:
             dump["period_ps"] = int(words[1])
         elif kind == "chain" and len(words) == 4:
             dump["chains"][int(words[1])] = {"length": int(words[2]), "inverted": int(words[3])}
-        elif kind == "hold":
-            read_holds(words, dump["holds"], dump["hold_groups"])
         elif kind == "follow" and len(words) == 3:
             dump["follows"][words[1]] = words[2]
         elif kind == "cycle" and len(words) == 7:
             dump["cycles"].append((int(words[1]), words[2], words[3], words[4], words[5], words[6]))
-        elif kind == "end" and len(words) == 2:
-            dump["end"] = int(words[1])
         else:
-            raise DumpError(f"{path}:{number}: line not understood: {line.rstrip()}")
-    if dump["end"] is None:
-        raise DumpError(f"{path} ends before the bench's end line")
+            return False
+        return True
+
+    read_bench_dump(path, dump, read_line)
     if dump["period_ps"] is None or not dump["chains"]:
         raise DumpError(f"{path} lacks its period or chains")
     return dump
@@ -146,27 +136,10 @@ def convert(arguments):
         *rows,
         "end",
     ]
-    with open(arguments.out, "w") as out:
-        out.write("\n".join(lines) + "\n")
+    write_lines(arguments.out, lines)
     print(f"TESTER PASS {arguments.out}: {len(rows)} shift cycles on {count} chains, {compared} outputs "
           "compared")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--dump", required=True)
-    parser.add_argument("--log", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--rtl", default="rtl/polydeuces.sv")
-    parser.add_argument("--netlists", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
-    try:
-        convert(arguments)
-    except (DumpError, OSError, ValueError) as error:
-        print(f"TESTER FAIL {error}")
-        sys.exit(1)
-
-
 if __name__ == "__main__":
-    main()
+    run(convert, __doc__, ["--chains"])

@@ -68,6 +68,16 @@ def port_edge(port):
     return None
 
 
+def closing_brace(text, start, fault):
+    """Index of the brace that closes the one at start."""
+    depth = 0
+    for end in range(start, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            return end
+    raise BondError(fault)
+
+
 def tcl_words(text):
     """Splits a Tcl list into its words, braces grouping."""
     words = []
@@ -76,13 +86,7 @@ def tcl_words(text):
         if text[position].isspace():
             position += 1
         elif text[position] == "{":
-            depth = 0
-            for end in range(position, len(text)):
-                depth += {"{": 1, "}": -1}.get(text[end], 0)
-                if depth == 0:
-                    break
-            else:
-                raise BondError("unbalanced braces in a Tcl list")
+            end = closing_brace(text, position, "unbalanced braces in a Tcl list")
             words.append(text[position + 1:end])
             position = end + 1
         else:
@@ -100,13 +104,7 @@ def read_pad_order(path):
     if not match:
         raise BondError(f"{path} sets no pad_order")
     start = match.end() - 1
-    depth = 0
-    for end in range(start, len(text)):
-        depth += {"{": 1, "}": -1}.get(text[end], 0)
-        if depth == 0:
-            break
-    else:
-        raise BondError(f"pad_order in {path} has unbalanced braces")
+    end = closing_brace(text, start, f"pad_order in {path} has unbalanced braces")
     words = tcl_words(text[start + 1:end])
     if len(words) % 2:
         raise BondError(f"pad_order in {path} is not a list of rows and names")

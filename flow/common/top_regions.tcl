@@ -90,7 +90,6 @@ proc loads_inside {cell members} {
 # region's group, so that a tree by location never mixes them with loads on the far side of the blocks
 # between. Returns the buffer's output net, or NULL where the net has no such loads or no others.
 proc region_branch {net master prefix} {
-  set block [ord::get_db_block]
   set inside {}
   set outside 0
   set group "NULL"
@@ -98,7 +97,8 @@ proc region_branch {net master prefix} {
     if {![$iterm isInputSignal]} continue
     set load_group [[$iterm getInst] getGroup]
     if {$load_group ne "NULL"} {
-      lappend inside $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend inside [list $x $y $iterm]
       set group $load_group
     } else {
       incr outside
@@ -107,21 +107,30 @@ proc region_branch {net master prefix} {
   if {![llength $inside] || !$outside} {
     return "NULL"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix]
-  set branch [odb::dbNet_create $block ${prefix}_net]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $inside {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  $buffer setLocation [expr {$sum_x / [llength $inside]}] [expr {$sum_y / [llength $inside]}]
-  $buffer setPlacementStatus PLACED
+  set buffer [load_buffer $inside $master $prefix ${prefix}_net $net]
   $group addInst $buffer
-  return $branch
+  return [[$buffer findITerm X] getNet]
+}
+
+# Setup and hold repair behind the clock tree and the routes, each pass legalized with the regions' groups
+# first joined by the cells it added. The arguments go to the design repair.
+proc repair_and_legalize {args} {
+  repair_design_test_pins {*}$args
+  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
+  puts "regions: [join_region_feeders] cells joined"
+  detailed_placement
+
+  # the test pins' buffers where the regions put them
+  repair_design_test_pins {*}$args
+  puts "regions: [join_region_inliers] cells joined"
+  detailed_placement
+
+  # The design repair after legalization strings buffers on long reset and scan nets, some of them on timed
+  # paths, so setup and hold are repaired once more. This pass neither removes buffers nor sizes cells down,
+  # which would give drivers back loads over their limit.
+  repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal -skip_size_down
+  repair_timing -hold -hold_margin $::hold_margin
+  puts "regions: [join_region_feeders] cells joined"
+  detailed_placement
 }

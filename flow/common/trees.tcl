@@ -3,8 +3,6 @@
 # the same way until the driver has at most fanout loads. The buffers are placed for legalization and named
 # prefix_N. Returns the number of buffers.
 proc buffer_tree {net master fanout prefix} {
-  set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster $master]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -19,22 +17,8 @@ proc buffer_tree {net master fanout prefix} {
     set next {}
     foreach group [split_by_location $sinks $fanout 0] {
       incr count
-      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$count]
-      set out [odb::dbNet_create $block ${prefix}_net_$count]
-      set sum_x 0
-      set sum_y 0
-      foreach entry $group {
-        lassign $entry x y iterm
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-        $iterm connect $out
-      }
-      [$buffer findITerm X] connect $out
-      set x [expr {$sum_x / [llength $group]}]
-      set y [expr {$sum_y / [llength $group]}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      set buffer [load_buffer $group $master ${prefix}_$count ${prefix}_net_$count NULL]
+      lassign [$buffer getLocation] x y
       lappend next [list $x $y [$buffer findITerm A]]
     }
     set sinks $next
@@ -44,6 +28,28 @@ proc buffer_tree {net master fanout prefix} {
     if {[$iterm getNet] eq "NULL"} { $iterm connect $net }
   }
   return $count
+}
+
+# Drives a group of loads {x y iterm} from a new buffer at their centre, named name, with its output net
+# named net_name. The buffer's input is left open where feed is NULL. Returns the buffer.
+proc load_buffer {loads master name net_name feed} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block $net_name]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $loads {
+    lassign $entry x y iterm
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $out
+  }
+  if {$feed ne "NULL"} { [$buffer findITerm A] connect $feed }
+  [$buffer findITerm X] connect $out
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # Halves a list of {x y item} by x and by y in turn, down to groups of at most size.
@@ -167,26 +173,11 @@ proc zoned_buffer_tree {net master fanout prefix block_master} {
     }
     dict lappend zones $zone [list $x $y $iterm]
   }
-  set buffer_master [[ord::get_db] findMaster $master]
   set count 0
   dict for {zone sinks} $zones {
     if {[llength $sinks] < 2} continue
-    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$zone]
-    set out [odb::dbNet_create $block ${prefix}_${zone}_net]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $sinks {
-      lassign $entry x y iterm
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      $iterm disconnect
-      $iterm connect $out
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-    $buffer setPlacementStatus PLACED
-    incr count [expr {1 + [buffer_tree $out $master $fanout ${prefix}_$zone]}]
+    set buffer [load_buffer $sinks $master ${prefix}_$zone ${prefix}_${zone}_net $net]
+    incr count [expr {1 + [buffer_tree [[$buffer findITerm X] getNet] $master $fanout ${prefix}_$zone]}]
   }
   return $count
 }

@@ -27,22 +27,7 @@ set_mode func
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_design_test_pins
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-puts "regions: [join_region_feeders] cells joined"
-detailed_placement
-# the test pins' buffers where the regions put them
-repair_design_test_pins
-puts "regions: [join_region_inliers] cells joined"
-detailed_placement
-# The design repair after legalization strings buffers on long reset and scan nets, some of them on timed
-# paths, so setup and hold are repaired once more. This pass neither removes buffers nor sizes cells down,
-# which would give drivers back loads over their limit.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
-repair_timing -hold -hold_margin $hold_margin
-puts "regions: [join_region_feeders] cells joined"
-detailed_placement
+repair_and_legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -20,22 +20,7 @@ global_route -congestion_report_file $out/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes $out/5_grt_before $scenes
 global_route -start_incremental
-repair_design_test_pins -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-puts "regions: [join_region_feeders] cells joined"
-detailed_placement
-# the test pins' buffers where the regions put them
-repair_design_test_pins -cap_margin $repair_cap_margin
-puts "regions: [join_region_inliers] cells joined"
-detailed_placement
-# The design repair after legalization strings buffers on long reset and scan nets, some of them on timed
-# paths, so setup and hold are repaired once more. This pass neither removes buffers nor sizes cells down,
-# which would give drivers back loads over their limit.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
-repair_timing -hold -hold_margin $hold_margin
-puts "regions: [join_region_feeders] cells joined"
-detailed_placement
+repair_and_legalize -cap_margin $repair_cap_margin
 global_route -end_incremental
 
 # antennas of the top's own nets
