@@ -7,10 +7,13 @@ LIMIT = 8
 WORD_CYCLES = 12
 SIDES = ("west", "east")
 MODES = ("unwrapped", "wrapped")
-AHEADS = ("quiet", "cut", "ptq", "stq", "add")
+AHEADS = ("quiet", "cut", "ptq", "stq", "add", "ptq_end", "stq_end")
+QUEUED_AHEADS = ("ptq", "ptq_end", "stq_end")
+# the end cases place a probe in every cycle from AROUND before the frame ahead's end word to AROUND after
+AROUND = 3
 CASES = [f"ringlet{ringlet}/{mode}/{ahead}" for ringlet in (0, 1) for mode in MODES for ahead in AHEADS]
 
-CASE = r"(ringlet[01]/(?:unwrapped|wrapped)/(?:quiet|cut|ptq|stq|add))"
+CASE = r"(ringlet[01]/(?:unwrapped|wrapped)/(?:quiet|cut|ptq|stq|add|ptq_end|stq_end))"
 WORD_EVENT = re.compile(r"ct (pop|write|wrap) (\d+) (west|east) ([0-9a-f]{12})")
 TRANSIT_EVENT = re.compile(r"ct transit (\d+) (west|east) ([0-9a-f]{12}) ([01])")
 END_EVENT = re.compile(r"ct end (\d+) (west|east) (txf|wrap)")
@@ -108,7 +111,8 @@ def measure(log, key, case):
         queued = "frame ahead still open"
     elif wrapped and not log.grants[key]:
         queued = "no wrap grant seen"
-    return {"errors": [], "latency": write - pop + 1, "stages": transit + 1 - pop, "gap": gap, "queued": queued}
+    return {"errors": [], "latency": write - pop + 1, "stages": transit + 1 - pop, "gap": gap, "queued": queued,
+            "handoff": handoff}
 
 
 def show(value):
@@ -127,15 +131,19 @@ def main():
     for key in sorted({key for key in keys if keys.count(key) > 1}):
         failures.append(f"frame {key} is declared more than once")
 
-    # a PTQ frame ahead must have been queued, and a cut-through frame ahead cut through
+    # a PTQ or STQ frame ahead must have been queued, and a cut-through frame ahead cut through
+    aheads = {}
     for ahead in log.aheads:
         result = measure(log, ahead["key"], ahead["case"])
         kind = ahead["case"].split("/")[2]
+        queued = kind in QUEUED_AHEADS
         if result["errors"]:
             failures.extend(f"{ahead['case']} frame ahead {ahead['key']}: {error}" for error in result["errors"])
-        elif (kind == "ptq") != (result["latency"] > LIMIT):
+        elif queued != (result["latency"] > LIMIT):
             failures.append(f"{ahead['case']} frame ahead {ahead['key']}: {result['latency']} cycles, so it was "
-                            f"{'cut through' if kind == 'ptq' else 'queued'}")
+                            f"{'cut through' if queued else 'queued'}")
+        else:
+            aheads[(ahead["case"], ahead["attempt"])] = result
 
     by_case = {case: [] for case in CASES}
     for probe in log.probes:
@@ -145,8 +153,23 @@ def main():
         else:
             by_case[probe["case"]].append(dict(probe, **result))
 
+    # A class A probe that meets the PTQ frame ahead still open is queued behind it and must leave after it.
+    for case in CASES:
+        if not case.endswith("/ptq_end"):
+            continue
+        for sample in by_case[case]:
+            ahead = aheads.get((case, sample["attempt"]))
+            if ahead is None:
+                failures.append(f"{case} probe {sample['key']}: no frame ahead measured")
+            elif sample["handoff"] <= ahead["handoff"]:
+                failures.append(f"{case} probe {sample['key']}: handed on in cycle {sample['handoff']}, ahead of "
+                                f"the class A frame before it in cycle {ahead['handoff']}")
+
     # The egress queues a probe that finds the frame ahead still open or, wrapped, no grant seen. The PTQ
     # is empty for every probe, since the bench queues no frame but the one ahead.
+    # The PTQ's empty flag enters the cut-through decision, so its sweep must reach every cycle. The STQ
+    # sweep is a cross-check of a queue without such a flag, and a cycle it does not reach is only listed.
+    unreached = []
     print(f"{'case':<27} {'probes':>6} {'cut':>4} {'queued':>6} {'cycles':>8} {'nearest':>8}")
     worst = {mode: None for mode in MODES}
     for case in CASES:
@@ -166,13 +189,23 @@ def main():
             if sample["latency"] > LIMIT:
                 failures.append(f"{case} probe {sample['key']}: {sample['latency']} cycles with its first word "
                                 f"{show(sample['gap'])} cycles after the frame ahead left, over the limit of {LIMIT}")
-        if ahead != "quiet" and not any(sample["placing"] == "back_to_back"
+        if ahead.endswith("_end"):
+            placed = {sample["gap"] for sample in samples}
+            for offset in range(-AROUND, AROUND + 1):
+                if offset in placed:
+                    continue
+                if ahead == "ptq_end":
+                    failures.append(f"{case}: missing, no probe {offset} cycles after the frame ahead's end word")
+                else:
+                    unreached.append(f"{case}: no probe {offset} cycles after the frame ahead's end word")
+        elif ahead != "quiet" and not any(sample["placing"] == "back_to_back"
                                         or (sample["gap"] is not None and sample["gap"] <= WORD_CYCLES)
                                         for sample in counted):
             failures.append(f"{case}: missing, no probe right behind the frame ahead "
                             f"(nearest {show(nearest)} cycles after its end word)")
-        if worst[mode] is None or latencies[-1] > worst[mode]:
-            worst[mode] = latencies[-1]
+        slowest = max(counted, key=lambda sample: sample["latency"])
+        if worst[mode] is None or slowest["latency"] > worst[mode][1]["latency"]:
+            worst[mode] = (case, slowest)
 
     print()
     print(f"{'probe behind a frame':<27} {'key':>12} {'gap':>4} {'cycles':>6}  judged")
@@ -184,9 +217,16 @@ def main():
 
     print()
     for mode in MODES:
-        print(f"worst {mode}: {show(worst[mode])} core cycles, limit {LIMIT}")
+        if worst[mode] is None:
+            print(f"worst {mode}: - core cycles, limit {LIMIT}")
+        else:
+            case, sample = worst[mode]
+            print(f"worst {mode}: {sample['latency']} core cycles, limit {LIMIT} ({case} probe {sample['key']}, "
+                  f"first word {show(sample['gap'])} cycles after the frame ahead's end word)")
     stages = sorted({sample["stages"] for samples in by_case.values() for sample in samples})
     print(f"pop to transit input register: {','.join(str(value) for value in stages) or '-'} cycles")
+    for note in unreached:
+        print(f"not reached: {note}")
 
     if failures:
         print()

@@ -26,6 +26,8 @@ module cut_through_tb;
   localparam int CUT_PROBES = 2;
   localparam int ATTEMPTS = 16;
   localparam int CLOSEST = 5;
+  localparam int AROUND = 3;
+  localparam int AROUND_TRIES = 16;
   localparam int WAIT_CYCLES = 20000;
 
   localparam int SIDE_WEST = 0;
@@ -37,80 +39,39 @@ module cut_through_tb;
   localparam int AHEAD_PTQ = 2;
   localparam int AHEAD_STQ = 3;
   localparam int AHEAD_ADD = 4;
-  localparam string AHEAD_NAMES [5] = '{"quiet", "cut", "ptq", "stq", "add"};
+  localparam int AHEAD_PTQ_END = 5;
+  localparam int AHEAD_STQ_END = 6;
+  localparam string AHEAD_NAMES [7] = '{"quiet", "cut", "ptq", "stq", "add", "ptq_end", "stq_end"};
 
-  // chip pins
-  logic       core_clk;
-  logic       line_clk;
-  logic       east_rx_clk;
-  logic       west_rx_clk;
-  logic       add_clk;
-  logic       rst_n;
-  wire  [7:0] east_rx_data;
-  wire        east_rx_ctl;
-  wire  [7:0] west_rx_data;
-  wire        west_rx_ctl;
-  wire  [7:0] add_data;
-  wire        add_ctl;
-  wire        spi_sck;
-  wire        spi_cs_n;
-  wire        spi_mosi;
-  logic       span_fail_east;
-  logic       span_fail_west;
-  logic       span_degrade_east;
-  logic       span_degrade_west;
-  logic       scan_en;
-  logic       test_mode;
-  wire        east_tx_clk;
-  wire  [7:0] east_tx_data;
-  wire        east_tx_ctl;
-  wire        west_tx_clk;
-  wire  [7:0] west_tx_data;
-  wire        west_tx_ctl;
-  wire        add_ready;
-  wire        drop_clk;
-  wire  [7:0] drop_data;
-  wire        drop_ctl;
-  wire        spi_miso;
-  wire        irq_n;
-
-  polydeuces dut (.*);
-
-  // clocks with unrelated phases
-  initial begin
-    #3ns core_clk = 1'b0;
-    forever #(CORE_HALF) core_clk = ~core_clk;
-  end
-  initial begin
-    #5ns line_clk = 1'b0;
-    forever #(LINE_HALF) line_clk = ~line_clk;
-  end
-  initial begin
-    #7.1ns east_rx_clk = 1'b0;
-    forever #(LINE_HALF) east_rx_clk = ~east_rx_clk;
-  end
-  initial begin
-    #9.7ns west_rx_clk = 1'b0;
-    forever #(LINE_HALF) west_rx_clk = ~west_rx_clk;
-  end
-  initial begin
-    #11.3ns add_clk = 1'b0;
-    forever #(LINE_HALF) add_clk = ~add_clk;
-  end
+  `include "chip_harness.svh"
 
   // line ports and host
   logic relaxed = 1'b1;
 
-  tb_line_source u_src_west (.clk(west_rx_clk), .ready(1'b1), .gated(1'b0), .data(west_rx_data), .ctl(west_rx_ctl));
-  tb_line_source u_src_east (.clk(east_rx_clk), .ready(1'b1), .gated(1'b0), .data(east_rx_data), .ctl(east_rx_ctl));
-  tb_line_source u_src_add (.clk(add_clk), .ready(add_ready === 1'b1), .gated(1'b1), .data(add_data), .ctl(add_ctl));
+  // The harness sets the pins from its own start-up process, so the sources and the host drive them
+  // through copies rather than through the port connections.
+  logic [7:0] source_data [3];
+  logic [2:0] source_ctl;
+  logic       host_sck;
+  logic       host_cs_n;
+  logic       host_mosi;
+
+  tb_line_source u_src_west (.clk(west_rx_clk), .ready(1'b1), .gated(1'b0), .data(source_data[0]), .ctl(source_ctl[0]));
+  tb_line_source u_src_east (.clk(east_rx_clk), .ready(1'b1), .gated(1'b0), .data(source_data[1]), .ctl(source_ctl[1]));
+  tb_line_source u_src_add (.clk(add_clk), .ready(add_ready === 1'b1), .gated(1'b1), .data(source_data[2]),
+                            .ctl(source_ctl[2]));
+
+  always @(source_data[0], source_ctl[0]) {west_rx_data, west_rx_ctl} = {source_data[0], source_ctl[0]};
+  always @(source_data[1], source_ctl[1]) {east_rx_data, east_rx_ctl} = {source_data[1], source_ctl[1]};
+  always @(source_data[2], source_ctl[2]) {add_data, add_ctl} = {source_data[2], source_ctl[2]};
+  always @(host_sck, host_cs_n, host_mosi) {spi_sck, spi_cs_n, spi_mosi} = {host_sck, host_cs_n, host_mosi};
 
   tb_line_monitor #(.NAME("east_tx"), .PORT(PORT_EAST)) u_mon_east (
     .clk(east_tx_clk), .data(east_tx_data), .ctl(east_tx_ctl), .relaxed(relaxed));
   tb_line_monitor #(.NAME("west_tx"), .PORT(PORT_WEST)) u_mon_west (
     .clk(west_tx_clk), .data(west_tx_data), .ctl(west_tx_ctl), .relaxed(relaxed));
 
-  tb_spi_master u_spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+  tb_spi_master u_spi (.sck(host_sck), .cs_n(host_cs_n), .mosi(host_mosi), .miso(spi_miso));
 
   // Probes on the partition pins, which the routed top keeps with its partition instances. The receive
   // FIFO's read enable is rxf_valid and rxf_ready, and the transmit FIFO's write enable is txf_valid and
@@ -436,13 +397,20 @@ module cut_through_tb;
   // of the first cycles after the frame ahead's end word left, up to CLOSEST. The receive clock's phase
   // decides the cycle to within one either way, so the first cycle is given eight tries and every other
   // two. The search ends early once the probe follows the frame ahead on the receive line.
+  // The end cases sweep every cycle from AROUND before the end word of a PTQ or STQ frame to AROUND
+  // after it. They aim at the earliest cycle not yet hit that has had fewer than AROUND_TRIES tries, and
+  // do not end early.
   task automatic behind_probes(int ringlet, bit wrapped, int ahead);
     int side = 1 - ringlet;
-    longint delay = (AHEAD_LENGTH / 8 - 3) * 12 + 3 - send_to_transit;
-    bit hit [CLOSEST + 1];
-    int tries [CLOSEST + 1];
-    int target = 0;
-    for (int attempt = 0; attempt < ATTEMPTS && target <= CLOSEST; attempt++) begin
+    bit around = ahead == AHEAD_PTQ_END || ahead == AHEAD_STQ_END;
+    int first = around ? -AROUND : 0;
+    int last = around ? AROUND : CLOSEST;
+    longint delay = (AHEAD_LENGTH / 8 - 3) * 12 + 3 - send_to_transit + first;
+    bit hit [AROUND + CLOSEST + 1];
+    int tries [AROUND + CLOSEST + 1];
+    int attempts = around ? AROUND_TRIES * (2 * AROUND + 1) : ATTEMPTS;
+    int target = first;
+    for (int attempt = 0; attempt < attempts && target <= last; attempt++) begin
       logic [47:0] ahead_key;
       logic [47:0] key;
       longint anchor;
@@ -451,15 +419,23 @@ module cut_through_tb;
       longint gap;
       bit busy;
       wait_quiet();
+      // The phase of the line clocks to the core clock at the start decides which cycles a delay can
+      // reach, so the end cases start at a random time.
+      if (around) begin
+        #($urandom_range(0, 1200) * 1ns);
+      end
       case (ahead)
-        AHEAD_PTQ: begin
+        AHEAD_PTQ, AHEAD_PTQ_END: begin
           // the class C frame holds the egress, so the class A frame right behind it is queued
           void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd2, ringlet, key)));
           void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd0, ringlet, ahead_key)));
           declare_ahead(ahead_key, ringlet, wrapped, ahead, attempt);
         end
-        AHEAD_STQ: begin
+        AHEAD_STQ, AHEAD_STQ_END: begin
           void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd1, ringlet, ahead_key)));
+          if (around) begin
+            declare_ahead(ahead_key, ringlet, wrapped, ahead, attempt);
+          end
         end
         default: begin
           // every add frame of a ringlet carries its station's address
@@ -483,14 +459,18 @@ module cut_through_tb;
         return;
       end
       gap = transit + 1 - end_word;
-      if (gap >= 0 && gap <= CLOSEST) begin
-        hit[gap] = 1;
+      if (gap >= first && gap <= last) begin
+        hit[gap + AROUND] = 1;
       end
-      tries[target]++;
-      if (gap > target && (busy || delay <= 0)) begin
+      tries[target + AROUND]++;
+      if (!around && gap > target && (busy || delay <= 0)) begin
         break;
       end
-      while (target <= CLOSEST && (hit[target] || tries[target] >= (target == 0 ? 8 : 2))) begin
+      if (around) begin
+        target = first;
+      end
+      while (target <= last && (hit[target + AROUND]
+                                || tries[target + AROUND] >= (around ? AROUND_TRIES : target == 0 ? 8 : 2))) begin
         target++;
       end
       delay = delay + target - gap;
@@ -563,15 +543,8 @@ module cut_through_tb;
   initial begin
     logic [31:0] id;
     $timeformat(-9, 1, " ns", 12);
-    {core_clk, line_clk, east_rx_clk, west_rx_clk, add_clk} = 'x;
-    {span_fail_east, span_fail_west, span_degrade_east, span_degrade_west} = '0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    // the first reset is an edge after time 0, ahead of the host interface's first cs_n edge
-    rst_n = 1'b1;
-    #1ns;
-    rst_n = 1'b0;
-    #(RESET_TIME);
+    // the harness asserts the reset at 1 ns
+    #(1ns + RESET_TIME);
     rst_n = 1'b1;
     #(200ns);
 
@@ -591,7 +564,7 @@ module cut_through_tb;
         warm_up(ringlet);
         quiet_probes(ringlet, 1'(wrapped));
         cut_probes(ringlet, 1'(wrapped));
-        for (int ahead = AHEAD_PTQ; ahead <= AHEAD_ADD; ahead++) begin
+        for (int ahead = AHEAD_PTQ; ahead <= AHEAD_STQ_END; ahead++) begin
           behind_probes(ringlet, 1'(wrapped), ahead);
         end
       end

@@ -67,7 +67,6 @@ type
     txf_open : boolean;
     txf_frame : frame_t;
     txf_next : index_t;
-    empty_d1 : boolean;
     ptq_empty : boolean;
   end;
 
@@ -246,7 +245,6 @@ begin
     egress[x].txf_open := false;
     undefine egress[x].txf_frame;
     undefine egress[x].txf_next;
-    egress[x].empty_d1 := true;
     egress[x].ptq_empty := true;
     transit[x].active := false;
     undefine transit[x].frame;
@@ -379,7 +377,7 @@ var
   ready_next : boolean;
   auth_next : boolean;
   route_next : route_t;
-  empty_now : boolean;
+  ptq_started : array [side_t] of boolean;
 begin
   moved := false;
   old := egress;
@@ -679,9 +677,11 @@ begin
 
   -- transit words not cut through go to their queue
   for r : side_t do
+    ptq_started[r] := false;
     if trs_valid[r] then
       if egress[r].route = ROUTE_PTQ then
         if trs[r].index = 0 then
+          ptq_started[r] := true;
           queue_push(r, QUEUE_PTQ, trs[r].frame, false);
         endif;
         if trs[r].index = FRAME_WORDS - 1 then
@@ -706,11 +706,11 @@ begin
     endif;
   endfor;
 
-  -- the PTQ's empty flag reaches the choice two cycles after a write
+  -- The PTQ's empty flag falls two cycles after a write, since the queue registers its input, and
+  -- rises in the cycle after the last word is read.
   for r : side_t do
-    empty_now := queue[r][QUEUE_PTQ].used = 0;
-    egress[r].ptq_empty := old[r].empty_d1;
-    egress[r].empty_d1 := empty_now;
+    egress[r].ptq_empty := queue[r][QUEUE_PTQ].used = 0
+                           | (queue[r][QUEUE_PTQ].used = 1 & ptq_started[r]);
   endfor;
 
   for r : side_t do

@@ -190,6 +190,8 @@ module primary_queue (
   logic        eof_d1;
   logic        eof_d2;
   logic [1:0]  buffer_count;
+  logic        push;
+  logic        pop;
   logic        want;
   logic [2:0]  credit;
 
@@ -317,7 +319,8 @@ module primary_queue (
       free <= free_next;
       open_free <= open_free_next;
       committed <= committed + 10'(write_descriptor) - 10'(issue & (reader == READ_IDLE));
-      empty <= (free == 10'(SIZE)) & ~in_valid & (reader == READ_IDLE) & (buffer_count == 2'd0) & ~issue_d1 & ~issue_d2;
+      empty <= (free == 10'(SIZE)) & ~in_valid & (reader == READ_IDLE) & ~issue_d1 & ~issue_d2
+               & ((buffer_count == 2'd0) | ((buffer_count == 2'd1) & pop));
     end
   end
 
@@ -387,8 +390,6 @@ module primary_queue (
   // prefetch buffer, head always in the first entry
   logic [69:0] buffer [BUFFER];
   logic [69:0] returned;
-  logic        push;
-  logic        pop;
 
   assign push = issue_d2 & ~descriptor_d2;
   assign pop = rd_valid & rd_ready;
