@@ -422,4 +422,4 @@ steer bit of span X, the egress facing span X drops its frames (``drop_isolated`
 are steered by the updated table. When span X recovers, its egress returns to off at a frame boundary.
 Every cutover falls between frames on both ports. The wrap completes within one maximum frame at line
 rate (20.78 us) and 5 core cycles after the pin changes. After a second span failure, isolation of
-both egresses can take up to two maximum frames.
+both egresses completes within one maximum frame and 8 core cycles.

@@ -161,8 +161,10 @@ outstanding. In off, the transmit FIFO must also have room for the three header 
 held word <= ``DEPTH`` - 3, see below). In forward, the grant of the other egress must have been
 seen, except for a frame with ``we`` = 0, which is discarded without one. In drop, the frame is
 discarded. Otherwise the frame goes whole into the PTQ. A class A frame that is queued behind another
-keeps its order, because a frame is cut through only past an empty PTQ, and every frame has at least
-three words, which covers the two cycles that the PTQ's empty flag lags a write.
+keeps its order, because a frame is cut through only past an empty PTQ. The PTQ's empty flag is
+registered. It falls two cycles after the first word of a frame is written, which every frame covers
+with its three words or more, and rises in the cycle after the last word is read, so a first word that
+reaches the transit input register in that cycle is cut through.
 
 FIFO depth and pacing
 ---------------------
@@ -244,6 +246,12 @@ because two forwarding egresses would feed each other. Recovery runs the same st
 request is never changed while it is outstanding, so a flap within one frame is finished and then
 undone.
 
+While a move for an egress waits (its target differs from its request), the controller holds the
+egress (``prot_wrap_hold``). A held egress starts no frame of its own and gives no wrap grant at its
+frame boundary until its request has arrived. It still finishes an open frame and takes a wrap frame
+that it granted before. So an egress that must wait for the other's move has no frame begun after
+the change to finish when its own request comes.
+
 The state follows the request only while no frame is open. A frame chosen for the wrap whose first
 word still waits for its grant has not begun on the link, and a new state takes it over (to the
 egress's own FIFO in off, discarded in drop). A wrap frame that still arrives at an egress in forward
@@ -263,9 +271,12 @@ recover in every order, flap without bound and may be seen late, and the host ma
 at any time. The model checks that two egresses never forward, that a forwarding egress always feeds
 an egress that is off, that at most one request is outstanding, that the controller settles within
 four moves while its inputs hold, and that from every state the wrap states can reach their targets.
-It has 3,152 states. Without the order rules it reports an egress that leaves off while the other
-forwards. In that case both spans fail a few cycles apart, and the second egress is moved to drop
-while the first still forwards into it.
+Each egress also starts and ends frames, and takes a request only between them. The model checks that
+no egress starts a frame while its own move waits for the other egress's move. It has 12,608 states.
+Without the order rules it reports an egress that leaves off while the other forwards. In that case
+both spans fail a few cycles apart, and the second egress is moved to drop while the first still
+forwards into it. Without the hold it reports that both spans fail, the forwarding egress is asked to
+drop, and the other egress starts a frame of its own before its request comes.
 
 The egress model (``egress.m``) runs both egresses cycle by cycle under the rules of this section
 alone, with their output registers, the transit input, PTQ, STQ, add queue, cut-through, the wrap
@@ -278,11 +289,11 @@ cut-through word is lost, and that no five cycles pass without progress while wo
 has 11.6 million states.
 
 The wrap link model (``wrap_link.m``) runs the two egress selectors as built, register by register:
-the scheduler, pacing with the held word, the registered PTQ empty flag, the grant two cycles ahead,
-parking, the take-over of a first word that waits for its grant, and frames of three words. Besides
-the checks of the egress model, it checks that the sending and receiving egress agree on every word
-of the wrap link and that a registered FIFO count never reads below the FIFO's own. It has 13.0
-million states.
+the scheduler, pacing with the held word, the PTQ empty flag as registered (two cycles after a write
+and one after the last read), the grant two cycles ahead, parking, the take-over of a first word that
+waits for its grant, and frames of three words. Besides the checks of the egress model, it checks
+that the sending and receiving egress agree on every word of the wrap link and that a registered FIFO
+count never reads below the FIFO's own. It has 12.7 million states.
 
 What the models found and what was decided:
 
@@ -296,7 +307,14 @@ What the models found and what was decided:
   state changes only while no frame is open, and a held first word that has not begun on the link
   is taken over by the new state.
 * With the order rules removed, both egresses can reach forward, which the egress model reports.
-* No fault was found in the rules of this section or in the egress selectors as built.
+* After a second span failure the egress that moves second could start a frame of its own at a
+  frame boundary before its request came, while the first egress still finished a frame. Isolation
+  then took the rest of one frame and a whole second one. This happened both when the forwarding
+  egress discarded an ineligible cut-through frame and when the other egress carried the forwarded
+  frame and started its own once both had ended. The same can happen in recovery, when one egress
+  goes off and the other then enters forward. The controller's hold closes it, and the message model
+  reports the case without the hold.
+* No other fault was found in the rules of this section or in the egress selectors as built.
 * Pacing on the FIFO count without the held word also passed in both egress models, whose frames
   are no longer than the three header words. The design counts the held word, for margin.
 * Order is defined per ringlet and class stream (class A transit, class B and C transit, client
@@ -308,7 +326,8 @@ is never over it), cut frames and transmit FIFO resets, ``err`` marks, header pr
 and BIST. The egress model does not cut through in forward, which the wrap link model covers.
 The egress models limit wrap state changes to four (three in the wrap link model) and frames to two
 class A, one class B and one add frame on ringlet 0 and one class A frame on ringlet 1 (no add frame
-in the wrap link model). The message model lets an egress reach a frame boundary at any time.
+in the wrap link model). The message model lets an egress reach a frame boundary at any time. The
+egress and wrap link models do not model the hold, which only keeps an egress from starting a frame.
 
 Wrap budget
 ~~~~~~~~~~~
@@ -323,15 +342,19 @@ synchronizer                           2 to 3 edges                   3
 request register                       1 edge                         1
 frame in progress at the egress        1,616 x 12.86 ns = 20.78 us
 state register (acknowledgement)       1 edge                         1
+second egress: controller state        1 edge                         1
+second egress: request register        1 edge                         1
+second egress: state register          1 edge                         1
 ====================================== ============================== ===========
 
-The first failure and every recovery step therefore take 20.78 us and 5 cycles, within the target
-with 3 cycles to spare. After a second failure the two egresses move one after the other. The
-forwarding egress normally ends its frame together with the egress that carries it, but a
-forwarding egress that discards an ineligible cut-through frame is busy for a frame time while the
-other egress may start a frame of its own, so isolation can take up to two maximum frames in the
-worst case. A status pulse shorter than the synchronizer's sampling can be missed, so the span status
-inputs must be held as levels.
+The first failure and every recovery step that moves one egress take 20.78 us and 5 cycles. After a
+second failure, and in a recovery from both spans failed, the two egresses move one after the other.
+The hold is registered with the first request, so neither egress starts a frame after that cycle, and
+the frame that the second egress may still be finishing ends within the same maximum frame as the
+first egress's. The second egress then follows in the three cycles after the first acknowledgement.
+The worst case is 20.78 us and 8 cycles, within the target with no cycle to spare. A status pulse
+shorter than the synchronizer's sampling can be missed, so the span status inputs must be held as
+levels.
 
 Clocks, modes and resets
 ------------------------

@@ -13,6 +13,7 @@ MODEL_RUMUR_FLAGS := --deadlock-detection stuck
 MODEL_RUNS := \
   protection:protection:none:pass \
   protection_unordered:protection:UNORDERED:egress_leaves_off_while_the_other_egress_forwards \
+  protection_no_move_hold:protection:NO_MOVE_HOLD:a_move_waits_for_a_frame_begun_after_the_change_was_seen \
   egress:egress:none:pass \
   egress_cut_in_forward:egress:CUT_IN_FORWARD:cut-through_word_lost \
   egress_early_state_change:egress:EARLY_STATE_CHANGE:frame_truncated_or_interleaved_at_the_transmit_FIFO \

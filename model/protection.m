@@ -2,6 +2,8 @@ const
   MOVE_LIMIT : 4;
   -- set by the make fragment to show that the checks catch a controller without the order rules
   UNORDERED : false;
+  -- set by the make fragment to show that the checks catch egresses that start frames while a move waits
+  NO_MOVE_HOLD : false;
 
 type
   side_t : 0..1;
@@ -17,6 +19,8 @@ var
   span_seen : array [side_t] of boolean;
   steer : array [side_t] of boolean;
   wrap_state : array [side_t] of wrap_t;
+  in_frame : array [side_t] of boolean;
+  controller_request : array [side_t] of wrap_t;
   request : array [side_t] of message_t;
   acknowledge : array [side_t] of message_t;
   pending : boolean;
@@ -86,6 +90,12 @@ begin
   return enters_forward(x);
 end;
 
+-- the controller's hold output: a move for this egress waits for its request
+function hold(x : side_t) : boolean;
+begin
+  return target(x) != controller_request[x];
+end;
+
 procedure environment_change();
 begin
   moves := 0;
@@ -98,6 +108,8 @@ begin
     span_seen[x] := false;
     steer[x] := false;
     wrap_state[x] := OFF;
+    in_frame[x] := false;
+    controller_request[x] := OFF;
     request[x].valid := false;
     undefine request[x].value;
     acknowledge[x].valid := false;
@@ -148,6 +160,7 @@ ruleset x : side_t do
     pending := true;
     pending_side := x;
     pending_value := target(x);
+    controller_request[x] := target(x);
     request[x].valid := true;
     request[x].value := target(x);
   end;
@@ -166,9 +179,29 @@ ruleset x : side_t do
     undefine pending_value;
   end;
 
+  -- An egress at a frame boundary takes a request that has arrived before it starts a frame. A frame
+  -- that it starts while its own move waits for the other egress's move began after the controller saw
+  -- the change, and the move would then take the other egress's frame and this one, two frames.
+  rule "egress starts a frame"
+    !in_frame[x] & !request[x].valid & (NO_MOVE_HOLD | !hold(x))
+  ==>
+  begin
+    if wrap_state[x] != target(x) & pending & pending_side != x then
+      error "a move waits for a frame begun after the change was seen";
+    endif;
+    in_frame[x] := true;
+  end;
+
+  rule "egress ends its frame"
+    in_frame[x]
+  ==>
+  begin
+    in_frame[x] := false;
+  end;
+
   -- egress takes the request at one of its frame boundaries
   rule "egress frame boundary"
-    request[x].valid
+    request[x].valid & !in_frame[x]
   ==>
   begin
     if request[x].value = wrap_state[x] then

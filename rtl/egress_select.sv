@@ -65,6 +65,7 @@ module egress_select #(
   output logic        wrp_in_ready,
   // protection
   input  logic [1:0]  prot_wrap_req,
+  input  logic        prot_wrap_hold,
   output logic [1:0]  prot_wrap_state,
   // events
   output logic        evt_tx_frame,
@@ -147,6 +148,7 @@ module egress_select #(
   logic        wrap_hold;
   logic [1:0]  state;
   logic [1:0]  request;
+  logic        hold;
   logic        open;
   logic [2:0]  source;
   logic [1:0]  dest;
@@ -248,6 +250,11 @@ module egress_select #(
   // the link, so a new state takes it over instead of waiting.
   logic retarget;
 
+  // While a move for this egress waits for its request, no frame of its own starts and no wrap grant
+  // is given. A wrap frame already granted is still taken.
+  logic held;
+
+  assign held = hold & (request == state);
   assign mode = open ? state : request;
   assign retarget = open & (dest == DEST_WRAP) & wrap_hold & out_sof & ~wrap_commit & (request != STATE_FORWARD);
   assign take_wrap = ~open & ready_d2 & wrap_sof;
@@ -269,7 +276,7 @@ module egress_select #(
   assign wrap_level = txf_level + 7'(wrap_word) + 7'(auth_d0) + 7'(auth_d1);
   assign wrap_open_next = open ? ((source == SOURCE_WRAP) & ~(wrp_in_valid & wrp_in_eof)) : (take_wrap & ~wrp_in_eof);
   assign wrap_drop_next = open ? ((dest == DEST_NONE) | cut_now) : ~((request == STATE_OFF) & ~txf_closed & out_free);
-  assign grant_own = ~open & (request == STATE_OFF) & ~txf_closed & ((txf_level + 7'(auth_d0) + 7'(auth_d1)) <= PACE_LIMIT)
+  assign grant_own = ~open & ~held & (request == STATE_OFF) & ~txf_closed & ((txf_level + 7'(auth_d0) + 7'(auth_d1)) <= PACE_LIMIT)
                      & (last_wrap ? ~own_pending : wrap_waiting);
   assign grant_next = grant_own & ~take_wrap;
 
@@ -290,7 +297,7 @@ module egress_select #(
   always_comb begin
     cut_take = 1'b0;
     cut_dest = DEST_NONE;
-    if (!open && trs_valid && trs_sof && class_a && ptq_empty && !own_block) begin
+    if (!open && trs_valid && trs_sof && class_a && ptq_empty && !own_block && !held) begin
       case (mode)
         STATE_OFF: begin
           cut_take = out_free & ~txf_closed & burst_room;
@@ -328,7 +335,7 @@ module egress_select #(
   always_comb begin
     queue_take = 1'b0;
     queue_dest = DEST_NONE;
-    if (!open && queue_found && !cut_take && !own_block) begin
+    if (!open && queue_found && !cut_take && !own_block && !held) begin
       case (mode)
         STATE_OFF: begin
           queue_take = pace_ok & out_free & ~txf_closed;
@@ -547,6 +554,7 @@ module egress_select #(
     if (!rst_n) begin
       state <= STATE_OFF;
       request <= STATE_OFF;
+      hold <= 1'b0;
       open <= 1'b0;
       source <= SOURCE_CUT;
       dest <= DEST_NONE;
@@ -572,6 +580,7 @@ module egress_select #(
       evt_drop_cut <= 1'b0;
     end else begin
       request <= (prot_wrap_req == 2'd3) ? STATE_DROP : prot_wrap_req;
+      hold <= prot_wrap_hold;
       state <= state_next;
       open <= open_next;
       source <= source_next;

@@ -572,6 +572,8 @@ module polydeuces (
   logic [1:0]  prot_wrap_req_east;
   logic [1:0]  prot_wrap_state_west;
   logic [1:0]  prot_wrap_state_east;
+  logic        prot_wrap_hold_west;
+  logic        prot_wrap_hold_east;
   logic        prot_span_fail_west;
   logic        prot_span_fail_east;
   logic [1:0]  status_fail;
@@ -735,6 +737,7 @@ module polydeuces (
     .cfg_stq_threshold   (cfg_stq_threshold),
     .prot_span_fail      (prot_span_fail_west),
     .prot_wrap_req       (prot_wrap_req_west),
+    .prot_wrap_hold      (prot_wrap_hold_west),
     .prot_wrap_state     (prot_wrap_state_west),
     .evt_rx_frame        (evt_ringlet0[0]),
     .evt_hec_error       (evt_ringlet0[1]),
@@ -832,6 +835,7 @@ module polydeuces (
     .cfg_stq_threshold   (cfg_stq_threshold),
     .prot_span_fail      (prot_span_fail_east),
     .prot_wrap_req       (prot_wrap_req_east),
+    .prot_wrap_hold      (prot_wrap_hold_east),
     .prot_wrap_state     (prot_wrap_state_east),
     .evt_rx_frame        (evt_ringlet1[0]),
     .evt_hec_error       (evt_ringlet1[1]),
@@ -1037,6 +1041,8 @@ module polydeuces (
     .prot_wrap_req_west   (prot_wrap_req_west),
     .prot_wrap_state_east (prot_wrap_state_east),
     .prot_wrap_state_west (prot_wrap_state_west),
+    .prot_wrap_hold_east  (prot_wrap_hold_east),
+    .prot_wrap_hold_west  (prot_wrap_hold_west),
     .prot_span_fail_east  (prot_span_fail_east),
     .prot_span_fail_west  (prot_span_fail_west),
     .status_fail_east     (status_fail[0]),

@@ -11,6 +11,8 @@ module protection (
   output logic [1:0] prot_wrap_req_west,
   input  logic [1:0] prot_wrap_state_east,
   input  logic [1:0] prot_wrap_state_west,
+  output logic       prot_wrap_hold_east,
+  output logic       prot_wrap_hold_west,
   output logic       prot_span_fail_east,
   output logic       prot_span_fail_west,
   output logic       status_fail_east,
@@ -121,6 +123,18 @@ module protection (
       end else if (target_west == WRAP_FORWARD && prot_wrap_req_west != WRAP_FORWARD) begin
         prot_wrap_req_west <= WRAP_FORWARD;
       end
+    end
+  end
+
+  // A move that waits holds its egress at the next frame boundary, so that the egress has no frame
+  // of its own begun after the change to finish when its request comes.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prot_wrap_hold_east <= 1'b0;
+      prot_wrap_hold_west <= 1'b0;
+    end else begin
+      prot_wrap_hold_east <= target_east != prot_wrap_req_east;
+      prot_wrap_hold_west <= target_west != prot_wrap_req_west;
     end
   end
 

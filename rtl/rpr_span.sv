@@ -78,6 +78,7 @@ module rpr_span #(
   // protection
   input  logic        prot_span_fail,
   input  logic [1:0]  prot_wrap_req,
+  input  logic        prot_wrap_hold,
   output logic [1:0]  prot_wrap_state,
   // events
   output logic        evt_rx_frame,
@@ -419,6 +420,7 @@ module rpr_span #(
     .wrp_in_valid        (wrp_in_valid),
     .wrp_in_ready        (wrp_in_ready),
     .prot_wrap_req       (prot_wrap_req),
+    .prot_wrap_hold      (prot_wrap_hold),
     .prot_wrap_state     (prot_wrap_state),
     .evt_tx_frame        (evt_tx_frame),
     .evt_drop_ineligible (evt_drop_ineligible),
