@@ -25,17 +25,19 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-# CI runs the sign-off command's RTL checks of each level, mutants included, beside the layout flow. The
-# machine's 15 cores are split 6 + 6 + 3 between the three parts by default. Each sign-off run builds the
-# bench three times, for bench, coverage and mutants, and at 2 cores the builds ran one after another.
-# A part that fails does not stop the others, and make fails if any of them failed.
+# CI runs the sign-off command's RTL checks of each level, mutants included, and the protocol models beside
+# the layout flow. The machine's 15 cores are split 6 + 6 + 3 + 2 between the four parts by default. A part
+# that fails does not stop the others, and make fails if any of them failed.
 CI_JOBS ?= 6
 CI_FLOW_THREADS ?= 3
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+CI_MODEL_THREADS ?= 2
+
 ci:
-	$(MAKE) -k -j 3 --output-sync=line ci-bench ci-flow \
-	  FLOW_THREADS=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS) CHECKS_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) -k -j 4 --output-sync=line ci-bench ci-flow model \
+	  FLOW_THREADS=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS) CHECKS_THREADS=$(CI_FLOW_THREADS) \
+	  MODEL_THREADS=$(CI_MODEL_THREADS)
 
 ci-bench: $(addprefix ci-bench-,$(LEVELS))
 
