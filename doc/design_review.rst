@@ -213,3 +213,168 @@ buffers kept in the north       after the new placement; flop outputs over 300 f
 strip, final setup and hold     and slews over the limit at sign-off
 repair, load and slew ECO
 =============================== ======================================================= =====================================
+
+Review of the changes after the freeze
+--------------------------------------
+
+Two RTL changes followed the freeze. The PTQ's registered empty flag now rises with the last pop, so a
+class A frame that reaches the transit input register in the first cycle after the PTQ has drained is
+cut through. The protection controller holds an egress whose move waits behind a move of the other
+egress (``prot_wrap_hold``), so that two moves in a row take one maximum frame rather than two. Both were checked against *Polydeuces-RPR specification* (Timing structure, Egress
+scheduler and wrap link, Protection, Protocol models, Wrap budget) and *Polydeuces-RPR interface*,
+against the three models, and by directed simulation of the RTL on the chip bench. No frame was
+truncated, duplicated, interleaved or reordered at a state change or at the PTQ's last pop, and no
+egress waited for a grant or an acknowledgement that could not come. The findings concern the budget's
+derivation, the coverage of the hold and the partition's new port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FC-1
+     - The wrap budget counts one request register, but a request passes two: the controller's and
+       the egress's own ``request`` register. The second egress therefore changes state 4 core cycles
+       after the first acknowledgement, not 3 (34.0 ns apart wherever the second egress was idle).
+       By the table's own terms the worst case is one maximum frame and 10 cycles, two over the
+       target. The target is still met, because a frame holds its egress for less than 1,616 byte
+       times. The three header words arrive back to back, and a queued frame's end word leaves the
+       egress while the transmit FIFO still holds words. A queued maximum frame took 20,441 ns from its
+       first word at the egress to the state change.
+     - minor
+     - Restate the budget with the egress's request register and 4 cycles for the second egress, and
+       take the frame term as the time a maximum frame holds the egress. No RTL change.
+     - ``+test=wrap`` (wrap 20,051.7 ns, isolation 20,077.5 ns), the FC-2 runs
+   * - FC-2
+     - The budget and the bench's second failure start from a settled wrap. When the west span fails
+       while the east egress's move to forward still waits for the end of a maximum frame, three moves
+       run in a row: the east egress enters forward at the end of its frame, leaves it, and the west
+       egress then goes to drop.
+     - minor
+     - None needed, since the case is within the target with 351 ns to spare. Name it in the Wrap
+       budget and add it to ``+test=wrap``, failing above one maximum frame and 8 cycles.
+     - directed run on the RTL, in which the east egress opens a queued maximum frame as the east pin
+       changes and the west pin follows 10, 30, 60, 120 or 1,000 ns later. Isolation took 20,499.1,
+       20,479.1, 20,449.1, 20,389.1 and 19,509.1 ns.
+   * - FC-3
+     - No bench case shows the fault that the hold closes. ``+test=wrap`` fails the second failure only
+       beyond two maximum frames and merely notes a time above one maximum frame and 8 cycles, and the
+       frozen RTL already passed that case in 20,082.2 ns. The fault shows at the pins in a recovery:
+       both spans failed, the west span recovers while the west egress discards a maximum class A
+       frame, and a maximum class A frame of ringlet 0 reaches the east egress 1.5 us before the west
+       egress ends its frame. Without the hold the east egress starts discarding that frame before its
+       request comes, and enters forward 40,179.9 ns after the west pin. With the hold it enters forward
+       after 20,309.1 ns, and the frame is forwarded whole. The second-failure variant in which the
+       other egress starts a frame of its own after carrying the forwarded one did not show at the
+       pins (20,483.6 ns with and without the hold). In that run the other egress started no frame of
+       its own before its request came.
+     - medium
+     - Add the recovery case to ``+test=wrap`` with a failure above one maximum frame and 8 cycles,
+       and fail the second failure at the same bound, as the wrap time already does.
+     - directed runs on the frozen and the new RTL, as described
+   * - FC-4
+     - In the message model the hold is immediate and lacks the RTL's condition that the egress's
+       request equals its state. With the hold in place the new check cannot fire, since the rule's
+       guard already implies it, so the model shows that the rule closes the case (the run without the
+       hold) and that the controller still settles and reaches its targets. In the RTL the hold
+       arrives two edges after the change and also withholds wrap grants and blocks cut-through and
+       queued starts. Neither the egress model nor the wrap link model has it, so its effect on
+       parking, take-over and the grant pipeline rests on the reasoning below and on simulation.
+     - minor
+     - Give each egress of the wrap link model a hold input, which the environment may assert only
+       while the egress's request equals its state and must release within a bounded number of
+       cycles, and keep the model's progress and no-loss checks.
+     - ``make model`` (all ten runs as expected), ``+test=wrap``, ``+test=flap``, the FC-2 and FC-5
+       runs
+   * - FC-5
+     - A held egress in drop neither discards nor drains. Frames that reach it are stored and leave
+       in its next state. The Protection table says that in drop every frame is discarded and the
+       queues keep draining. In off, a held egress stops draining its PTQ for up to one maximum frame
+       while transit frames still arrive at line rate, so a PTQ holding more than 309 words can drop a
+       frame whole as full rather than as isolated. The frame is lost either way and only the counter
+       differs.
+     - minor
+     - State in Protection that a held egress stores the frames that reach it and that draining in
+       drop resumes after the move. No RTL change.
+     - directed run on the RTL, a recovery from both spans failed while the west egress discards a
+       maximum class A frame. The east egress was held for 2,382 cycles and entered forward 20,313 ns
+       after the west pin, and all 12 class A frames sent in that time were forwarded whole and in
+       order. The frozen RTL discarded all 12.
+   * - FC-6
+     - ``prot_wrap_hold`` is a new input of the partition. The partition's scan shift bench leaves it
+       unconnected, so it floats there. The partition's layout, abstract and timing views and the
+       top's layout predate the port, so the equivalence, RTL and timing checks of both levels no
+       longer apply to the committed layouts.
+     - minor
+     - Tie the input low in the scan shift bench, as ``prot_wrap_req`` is, and lay out both levels
+       again before sign-off. The port is registered in the controller and again in the egress, so it
+       adds no combinational path across the boundary, and the partition's constraints cover it with
+       its other core inputs.
+     - proposed
+   * - FC-7
+     - After the change, the partition's synthesis path report puts the path from ``wrp_in_valid`` to
+       the egress's ``txf_hold`` register first, at -0.957 ns against the constraints, where the frozen
+       RTL had no egress path among its 20 worst (the twentieth at -0.749 ns). This is the wrapped
+       cut-through path, which has no margin in Timing structure. The hold gates the cut-through and
+       queued starts beside the wrap take, and synthesis restructured that logic. The layout estimate
+       of both runs has no egress path among its 12 worst, and both miss the clock by 0.06 to 0.09 ns
+       at ``rxf_ready``.
+     - medium
+     - Check the routed slack of the partition after the new layout. If the path fails, register the
+       hold term itself (from the next values of the hold, the request and the state), which takes the
+       compare off the start logic.
+     - partition synthesis of both RTL versions; routed slack not run
+   * - FC-8
+     - ``make cut-through-rtl`` passes while it reports a case as not reached (ringlet 0 unwrapped,
+       one cycle after an STQ frame's end word). The PTQ cases that the fix concerns were all reached.
+     - minor
+     - Fail the judge on a cycle of the end sweeps that was not reached, or give the sweep more tries.
+     - proposed
+
+Examined and found correct:
+
+* The empty flag rises only when the popped word is the last one in the PTQ: every word has been read
+  (free count at 512), the reader is idle with no read in flight, one word is buffered and no write
+  is in the input register. A frame written in the cycle of the last pop makes the flag fall two
+  cycles after its first word, which its third word covers as before. In the cycle after the last
+  pop the egress has no frame open and the PTQ frame's end word is in the output register, so a cut
+  frame follows it without interleaving. ``make cut-through-rtl`` now cuts through a class A frame
+  whose first word arrives 0 or 1 cycles after the PTQ frame's end word in 7 cycles (52 before), and
+  the wrap link model with the new flag finds no error in 12,702,574 states.
+* The hold reaches each egress in the same cycle as the first request reaches the other, since both
+  pass two registers, so neither egress opens a frame after that cycle. An egress whose request
+  differs from its state is never held, so the egress with the outstanding move always finishes it,
+  and a one-cycle hold pulse at an ordinary move has no effect.
+* A held egress still takes a wrap frame it granted and every word of an open wrap frame, whose
+  grants come from the open-frame rule. A first word parked at the other egress waits for a grant that
+  the held egress withholds only while that egress is leaving forward, and its new state then takes the
+  word over, so no egress waits for a grant that cannot come.
+* A hold lasts only while a target differs from its request, and every such target is reached by one
+  of the controller's rules once the other move ends. A flap or a steer write that restores the target
+  ends the hold. An egress is held only when its own span, the other span or its steer bit demands a
+  move, so an egress in off whose target is off is never held.
+* The hold registers are on the core datapath reset with the controller and the egresses. A release
+  with a span failed gives at most a one-cycle hold pulse, which the request masks. BIST starts only
+  under the datapath soft reset, which clears the hold.
+* The empty flag's new term is the PTQ pop, which already drove the prefetch buffer, and neither the
+  flag nor the hold appears among the worst paths of either synthesis report.
+
+================================================= ===================================================================
+Run on the RTL after both changes                 Result
+================================================= ===================================================================
+``make model``                                    all ten runs as expected, 8 min 42 s on 3 threads
+``+test=wrap``, ``+test=flap``, ``+test=latency`` pass (isolation 20,077.5 ns)
+``make cut-through-rtl``                          pass, 7 cycles unwrapped and 8 wrapped, one case not reached (FC-8)
+``make fourstate-rtl``                            pass
+directed second failure during a wrap (FC-2)      pass, worst isolation 20,499.1 ns
+directed recovery with a held egress (FC-5)       pass, 12 of 12 frames forwarded in order
+directed recovery behind a late frame (FC-3)      pass, 20,309.1 ns (frozen RTL 40,179.9 ns)
+partition synthesis, new and frozen RTL           estimates miss by 0.09 and 0.06 ns (FC-7)
+================================================= ===================================================================
+
+Not run: gate-level simulation, layout, routed timing and sign-off of either level, and BIST and scan
+with the new registers beyond the four-state check.
