@@ -84,6 +84,7 @@ module scan_shift_rpr_span_tb;
     .cfg_stq_threshold ('0),
     .prot_span_fail    (1'b0),
     .prot_wrap_req     ('0),
+    .prot_wrap_hold    (1'b0),
     .prot_wrap_state   (),
     .evt_rx_frame      (),
     .evt_hec_error     (),
