@@ -420,6 +420,6 @@ in progress at that egress. Frames with ``we`` = 0 are dropped and counted ``dro
 Frames of the two ringlets then share the one transmit port, each whole. After the host sets the
 steer bit of span X, the egress facing span X drops its frames (``drop_isolated``), and client frames
 are steered by the updated table. When span X recovers, its egress returns to off at a frame boundary.
-Every cutover falls between frames on both ports. The wrap completes within one maximum frame at line
-rate (20.78 us) and 5 core cycles after the pin changes. After a second span failure, isolation of
-both egresses completes within one maximum frame and 8 core cycles.
+Every cutover falls between frames on both ports. Every wrap, isolation and recovery completes
+within one maximum frame at line rate and 8 core cycles (20.85 us) after the pin changes, a single
+move within 20.54 us and a second failure within 20.61 us.

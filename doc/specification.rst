@@ -223,7 +223,7 @@ off       frames go to the egress's own transmit FIFO
 forward   frames go to the other egress's wrap input, frames with ``we`` = 0 are discarded
           (``drop_ineligible``), and no wrap grant is given
 drop      every frame is discarded at one word a cycle (``drop_isolated``), and the queues keep
-          draining
+          draining unless the egress is held (below)
 ========= ====================================================================================
 
 Every frame bound into a span, cut-through, PTQ, STQ and adds, passes the same scheduler in every
@@ -250,7 +250,9 @@ While a move for an egress waits (its target differs from its request), the cont
 egress (``prot_wrap_hold``). A held egress starts no frame of its own and gives no wrap grant at its
 frame boundary until its request has arrived. It still finishes an open frame and takes a wrap frame
 that it granted before. So an egress that must wait for the other's move has no frame begun after
-the change to finish when its own request comes.
+the change to finish when its own request comes. A held egress drains none of its queues, also in
+drop. Frames that arrive during the hold are queued and leave under the new state, and a queue that
+fills during the hold drops frames as full, not as isolated.
 
 The state follows the request only while no frame is open. A frame chosen for the wrap whose first
 word still waits for its grant has not begun on the link, and a new state takes it over (to the
@@ -339,22 +341,31 @@ the pin.
 Step                                   Time                           Core cycles
 ====================================== ============================== ===========
 synchronizer                           2 to 3 edges                   3
-request register                       1 edge                         1
-frame in progress at the egress        1,616 x 12.86 ns = 20.78 us
+controller request register            1 edge                         1
+egress request register                1 edge                         1
+frame in progress at the egress        1,592 x 12.86 ns = 20.47 us
+wrap link, a forwarded frame's end     2 edges                        2
 state register (acknowledgement)       1 edge                         1
 second egress: controller state        1 edge                         1
-second egress: request register        1 edge                         1
+second egress: controller request      1 edge                         1
+second egress: egress request          1 edge                         1
 second egress: state register          1 edge                         1
 ====================================== ============================== ===========
 
-The first failure and every recovery step that moves one egress take 20.78 us and 5 cycles. After a
-second failure, and in a recovery from both spans failed, the two egresses move one after the other.
-The hold is registered with the first request, so neither egress starts a frame after that cycle, and
-the frame that the second egress may still be finishing ends within the same maximum frame as the
-first egress's. The second egress then follows in the three cycles after the first acknowledgement.
-The worst case is 20.78 us and 8 cycles, within the target with no cycle to spare. A status pulse
-shorter than the synchronizer's sampling can be missed, so the span status inputs must be held as
-levels.
+An egress is inside a frame for less than the frame's time on the line. A cut-through frame reaches
+the egress only once its three header words (24 bytes) are in the receive FIFO, and a queued frame
+ends at the egress with at least three words still in the transmit FIFO, so a maximum frame holds
+its egress for at most 1,592 byte times. The first failure and every recovery step that moves one
+egress take at most 20.47 us and 8 cycles (20.54 us). After a second failure, and in a recovery from
+both spans failed, the two egresses move one after the other. The hold is registered with the first
+request, so neither egress starts a frame after that cycle, and the frame that the second egress may
+still be finishing ends within the same maximum frame as the first egress's. The second egress then
+follows in the four cycles after the first acknowledgement. The worst case is 20.47 us and 12
+cycles (20.57 us), within the target of 20.85 us. A second failure while the first move still waits
+for its frame gives three moves in a row. Each egress is held from the change that concerns it, so
+only the first move waits for a frame, and each later move adds its four register cycles, 20.47 us
+and 16 cycles (20.61 us) at most. A status pulse shorter than the synchronizer's sampling can be missed, so the span status
+inputs must be held as levels.
 
 Clocks, modes and resets
 ------------------------
