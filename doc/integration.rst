@@ -72,17 +72,22 @@ which the 16 mA pads give at 10 pF.
 Bring-up
 --------
 
-1. Hold ``rst_n`` low with ``spi_cs_n`` high, ``test_mode`` and ``scan_en`` low, and all clocks
-   running. ``spi_cs_n`` must still be high when ``rst_n`` is released.
+1. Hold ``rst_n`` low from power-up with ``spi_cs_n`` high, ``test_mode`` and ``scan_en`` low, and
+   all clocks running. ``spi_cs_n`` must still be high when ``rst_n`` is released. The transmit and
+   drop pins and ``add_ready`` are undefined until ``rst_n`` has been asserted, and can show a data
+   byte, so the framers and the host ignore them until then. While ``rst_n`` is low the ports send
+   idle and ``add_ready`` is 0.
 2. Release ``rst_n``. Every register is at its reset value, and CONTROL is 0, so all domains run.
 3. Read ID (0x00) and check 0x52505201. This is valid as the first transfer after reset.
 4. Write CONTROL = 0x10 to hold the core datapath while the node is configured.
 5. Write MAC_LO and MAC_HI, STQ_THRESHOLD if the default 0x20 does not suit, and IRQ_MASK.
-6. Load the steering table one entry at a time (STEER_ADDR, STEER_DATA_LO, STEER_DATA_HI,
-   STEER_CMD = 1). Every one of the 512 entries must be written, unused ones with valid = 0, because
-   the contents are undefined after power-up and after BIST. Each station must lie within 16 entries
-   of its hash.
-7. Optionally run BIST (below), and reload the steering table after it.
+6. Run BIST (below) and check BIST_STATUS.pass. BIST leaves every entry of the steering table 0,
+   which is an empty table, while its contents are undefined after power-up.
+7. Load the stations into the steering table one entry at a time (STEER_ADDR, STEER_DATA_LO,
+   STEER_DATA_HI, STEER_CMD = 1). Each station must lie within 16 entries of its hash. A host that
+   does not run BIST writes all 512 entries instead, unused ones with valid = 0, since a lookup
+   through stale entries probes more of them and releases ``add_ready`` later. With the data
+   registers at 0, an empty entry takes two writes (*Polydeuces-RPR interface*, Steering).
 8. Write CONTROL = 0 to release the datapath. ``add_ready`` rises within a few ``add_clk`` cycles.
 9. Read PROT_STATUS and IRQ_STATUS, and write 1s to IRQ_STATUS to clear the changes seen at start.
 
@@ -101,10 +106,9 @@ Known behaviour and limits
   the tables' range and does not judge the slew at those pins.
 - At the fast corner the SRAMs are timed with their 1.32 V, -55 C view, since the kit has none at
   -40 C, so figures at their pins at that corner are estimates.
-- A class A frame that reaches the transit input register in the first cycle after the PTQ has drained
-  is queued instead of cut through, and leaves about 45 core cycles later than it would have.
-- After a second span failure, isolation was measured at one maximum frame (20,082 ns); the two frames
-  that the specification allows were not seen at the pins.
+- While a protection move waits behind the other egress's, the held egress starts no frame and
+  drains no queue, also in drop, so frames that arrive then leave under the new state, or are dropped
+  as full if a queue fills (*Polydeuces-RPR specification*, Protection).
 
 BIST and scan for the tester
 ----------------------------

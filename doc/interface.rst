@@ -40,6 +40,28 @@ Receive data is valid 1.0 to 5.8 ns after its forwarded clock's rising edge at t
 5.1 ns of setup at the pin into 10 pF against their forwarded clock (``add_ready`` against
 ``add_clk``). SPI uses 40% of its period outside the chip in each direction.
 
+Power-up and reset
+------------------
+
+``rst_n`` clears the output registers of the transmit ports, the drop port and ``add_ready`` without
+a clock, so these pins take their reset levels as soon as ``rst_n`` is low with the supplies up.
+Before the first assertion of ``rst_n`` after power-up the registers hold arbitrary values, and the
+pins can show any code, a data byte included. The board therefore holds ``rst_n`` low from power-up,
+and the framers and the host must not take these pins as traffic until it has been asserted. The
+forwarded clocks follow ``line_clk`` throughout.
+
+======================================== ===================== ========================== ==========================
+Pins                                     Power-up to ``rst_n`` While ``rst_n`` is low     After the release
+======================================== ===================== ========================== ==========================
+``east_tx_*``, ``west_tx_*`` data, ctl   undefined             idle (``ctl`` = 1, 0x07)   idle until the first frame
+``drop_data``, ``drop_ctl``              undefined             idle                       idle until the first frame
+``add_ready``                            undefined             0                          0 until the add domain and
+                                                                                          the core datapath have
+                                                                                          left reset
+======================================== ===================== ========================== ==========================
+
+In test mode ``drop_data[3:0]`` carry the scan outputs, in reset as well.
+
 Line code
 ---------
 
@@ -155,8 +177,9 @@ it drives a start character.
 ``add_ready`` is 1 only while both halves of the add queue can take one more maximum frame (203
 words) beyond every frame already accepted and not yet written whole. Because a half has 256 words,
 this admits one open frame at a time. ``add_ready`` falls at the second ``add_clk`` edge after an
-accepted start and rises again 10 to 11 ``add_clk`` cycles after the terminate of a short frame,
-once that frame has been written whole, missed or abandoned. A short frame sent back to back after
+accepted start and rises again 9 to 11 ``add_clk`` cycles after the terminate of a short frame,
+once that frame has been written whole, missed or abandoned. The count within that range follows the
+phase of ``add_clk`` against ``core_clk`` at the two crossings. A short frame sent back to back after
 another is therefore refused, and the host must wait for ``add_ready``.
 
 ``add_ready`` is 0 while the add domain or the core datapath is in reset. It falls one ``add_clk``
@@ -191,6 +214,14 @@ cannot be reached.
 On a hit the frame takes the ringlet with the smaller non-zero hop count, ringlet 0 when they are
 equal. A miss, or a hit with both hop counts 0, discards the frame whole and counts ``add_miss``.
 
+The table's contents are undefined after power-up, and no reset changes them. BIST leaves every
+entry 0 (``valid`` = 0), which is an empty table. Before it adds the first client frame, the host
+either runs BIST or writes all 512 entries, every entry that holds no station with ``valid`` = 0,
+and then writes its stations. Until then a lookup can read arbitrary entries and probe up to 16 of
+them. With STEER_DATA_LO and STEER_DATA_HI left at 0, an empty entry takes a STEER_ADDR and a
+STEER_CMD write, so clearing the table by writes takes 1,024 writes (about 2.5 ms at 20 MHz), against
+43.7 us for BIST.
+
 Abandoned frames
 ~~~~~~~~~~~~~~~~
 
@@ -205,7 +236,8 @@ these cases:
 
 An abandoned or missed frame releases ``add_ready`` at its decision, before its tail has arrived. A
 frame missed at the first entry probed releases it at most 22 ``add_clk`` cycles after its start
-character, and each further entry probed adds one core cycle.
+character, and each further entry probed adds one core cycle. The entries probed are those of
+the table as the host has written it (Steering).
 
 Drop port
 ---------
@@ -369,9 +401,10 @@ are set, BIST_RESULT holds one sticky fail bit per macro (cleared at the start),
 no fail. A run takes 5,134 core cycles (43.7 us). While it runs the core datapath is held in reset even if
 the host clears CONTROL[4].
 
-BIST overwrites every queue and the steering table. After it the queues are empty and the table's
-contents are undefined, so the host rewrites the table before it writes CONTROL[4] = 0. BIST results
-and the BIST controller are reset by ``rst_n`` only.
+BIST overwrites every queue and the steering table. Its last write pass leaves every word of every
+SRAM 0, so after a run in which the steering table's macro passed (BIST_RESULT[10] = 0) the queues
+are empty and the table holds no station. The host writes its stations before it writes
+CONTROL[4] = 0. BIST results and the BIST controller are reset by ``rst_n`` only.
 
 Meeting requests
 ----------------

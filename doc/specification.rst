@@ -542,9 +542,9 @@ controller allows for before it reports done. The functional memory enables are 
 before and after each change of the BIST enable, and the core datapath stays in reset until the run
 has ended even if the host releases it earlier.
 
-A start is accepted only while the core datapath soft reset is held, so no frame is in flight. BIST
-leaves the queues empty and the steering table undefined, and the host rewrites the table before it
-releases the soft reset. The BIST controller, the BIST bus registers and the compare and fail
+A start is accepted only while the core datapath soft reset is held, so no frame is in flight. Its last
+write pass leaves every word 0, so the queues are empty and the steering table holds no station, and
+the host writes its stations before it releases the soft reset. The BIST controller, the BIST bus registers and the compare and fail
 registers are on the chip reset only, and the read registers have no reset.
 
 Sign-off names
