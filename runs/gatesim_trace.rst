@@ -68,20 +68,22 @@ did not match and missed at the sixteenth, 15 core cycles later than a miss at t
   zeros     246,028.355 ns  sram read addr 008 word 0000000000000000, miss at the first entry
                             (21 cycles after the start)
 
-The integration notes already ask the host to write all 512 entries at boot, because the contents
-are undefined after power-up and after BIST. The interface now says so under Steering, and the bench
-follows it in every run that adds client frames: after the chip reset it writes STEER_DATA_LO and
-STEER_DATA_HI with 0 and then every address with a STEER_CMD write, before its stations. The
-``add_ready`` bound is now 22 cycles plus one core cycle for each entry beyond the first that the
-lookup reads in the bench's copy of the table, which is exact once every entry has been written.
-For the frames of the test that gives the same limits as before (22, and 24 after three entries).
+The table must reach a known state before the first client frame. Writing all 512 entries over SPI
+takes 2.54 ms of simulated time at 20 MHz, which more than tripled the shorter runs (95 s for the
+bench's runs on the RTL, against the 40 s that the sign-off command asks for). BIST does it in
+43.7 us: its last write pass leaves every word 0, an empty table. The interface and the bring-up now
+say so (the host runs BIST, or writes every entry), and the bench runs BIST after the chip reset in
+every run that adds client frames, before it writes its stations. The ``add_ready`` bound is now 22
+cycles plus one core cycle for each entry beyond the first that the lookup reads in the bench's copy
+of the table, which is exact once the table has been cleared. For the frames of the test that gives
+the same limits as before (22, and 24 after three entries).
 
 Results
 -------
 
-The bench was rebuilt with these changes on the RTL and on the release netlists (synthesized and
-final, the partitions as RTL), with memories and registers filled as the sign-off gate simulation
-fills them.
+The bench was rebuilt with these changes, the table still written entry by entry, on the RTL and on
+the release netlists (synthesized and final, the partitions as RTL), with memories and registers
+filled as the sign-off gate simulation fills them.
 
 ============================================= ================================= ==================================
 Check                                         Release bench                     This bench
@@ -107,7 +109,13 @@ the simulator's C++ (about 100 s of CPU time for an add run), which limited how 
 check that the pins are idle while the chip is held in reset was seen to fail on a data byte driven
 into the monitor alone. The check that ``add_ready`` is 0 in reset was not seen to fail.
 
-The table load takes 2.54 ms of simulated time at the bench's 20 MHz SPI, which more than triples
-the length of the shorter runs: the add run took 10.3 s of CPU time on the RTL against 3.0 s, and 17
-to 19 s on the netlists against 4.3 to 5.2 s. The bench runs together now take well over the 40 s
-that the sign-off command asks for, about 95 s on the RTL.
+The whole gate simulation with the table cleared by BIST is in the sign-off runs of both levels on
+the new layouts (``runs/signoff_excerpts.rst``).
+
+With the BIST at boot the add run's clocks meet the short frames at other phases, and a written
+short frame released ``add_ready`` 9 ``add_clk`` cycles after its terminate, against the 10 to 11 that
+the interface gave. The release crosses into the core domain and back, and each crossing can take
+one cycle more or less with the clocks' phase, so the interface now gives 9 to 11. In the resets run
+the drop monitor sampled the drop port on the clock edge that leaving test mode makes, while
+``drop_data[3:0]`` still showed the scan outputs. The bench now clears test mode 50 ns before it
+watches the drop port again.
