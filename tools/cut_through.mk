@@ -38,11 +38,14 @@ define cut_through_must_fail
 	  if [ $$status -eq 0 ] || ! grep -q '$(2)' $(1).report; then echo "cut_through.py did not fail as it must on $(1)"; exit 1; fi
 endef
 
-# Bad copies of a log from the RTL: the first quiet probe of ringlet 0 written 9 cycles after its pop,
-# every probe of one case taken out, and an end event with a kind that does not exist. Then the bench on
+# Bad copies of a log from the RTL, which itself must pass: the first quiet probe of ringlet 0 written
+# 9 cycles after its pop, every probe of one case taken out, the probes of an end case that reached the
+# cycle after the end word taken out, and an end event with a kind that does not exist. Then the bench on
 # a top whose west partition instance has another name, where the probes are missing.
 cut-through-selftest: $(RTL_FILES) $(CUT_THROUGH_BENCH) checks/cut_through.py
 	$(call cut_through_sim,$(CUT_THROUGH_BAD),$(CUT_THROUGH_BENCH) $(RTL_FILES))
+	$(CUT_THROUGH_PYTHON) checks/cut_through.py $(CUT_THROUGH_BAD)/sim.log > $(CUT_THROUGH_BAD)/sim.log.report 2>&1 || \
+	  { tail -5 $(CUT_THROUGH_BAD)/sim.log.report; exit 1; }
 	awk '$$1 == "ct" && $$2 == "probe" && $$4 == "ringlet0/unwrapped/quiet" && key == "" { key = $$3 } \
 	  $$1 == "ct" && $$2 == "pop" && $$5 == key { pop = $$3 } \
 	  $$1 == "ct" && $$2 == "write" && $$5 == key { $$3 = pop + 8 } { print }' \
@@ -52,6 +55,11 @@ cut-through-selftest: $(RTL_FILES) $(CUT_THROUGH_BENCH) checks/cut_through.py
 	grep -v ' ringlet1/wrapped/add ' $(CUT_THROUGH_BAD)/sim.log > $(CUT_THROUGH_BAD)/missing.log
 	! cmp -s $(CUT_THROUGH_BAD)/sim.log $(CUT_THROUGH_BAD)/missing.log
 	$(call cut_through_must_fail,$(CUT_THROUGH_BAD)/missing.log,ringlet1/wrapped/add: missing)
+	awk '$$1 == "ringlet0/unwrapped/stq_end" && $$3 == 1 { print "ct probe " $$2 " " }' \
+	  $(CUT_THROUGH_BAD)/sim.log.report > $(CUT_THROUGH_BAD)/unreached.keys
+	test -s $(CUT_THROUGH_BAD)/unreached.keys
+	grep -v -F -f $(CUT_THROUGH_BAD)/unreached.keys $(CUT_THROUGH_BAD)/sim.log > $(CUT_THROUGH_BAD)/unreached.log
+	$(call cut_through_must_fail,$(CUT_THROUGH_BAD)/unreached.log,ringlet0/unwrapped/stq_end: missing. no probe 1 cycles after)
 	sed '0,/^ct end \([0-9]*\) \([a-z]*\) txf$$/s//ct end \1 \2 tx/' $(CUT_THROUGH_BAD)/sim.log > $(CUT_THROUGH_BAD)/garbled.log
 	! cmp -s $(CUT_THROUGH_BAD)/sim.log $(CUT_THROUGH_BAD)/garbled.log
 	$(call cut_through_must_fail,$(CUT_THROUGH_BAD)/garbled.log,cannot parse: ct end [0-9]* [a-z]* tx$$)
