@@ -167,11 +167,9 @@ def main():
 
     # The egress queues a probe that finds the frame ahead still open or, wrapped, no grant seen. The PTQ
     # is empty for every probe, since the bench queues no frame but the one ahead.
-    # The PTQ's empty flag enters the cut-through decision, so its sweep must reach every cycle. The STQ
-    # sweep is a cross-check of a queue without such a flag, and a cycle it does not reach is only listed.
-    unreached = []
     print(f"{'case':<27} {'probes':>6} {'cut':>4} {'queued':>6} {'cycles':>8} {'nearest':>8}")
     worst = {mode: None for mode in MODES}
+    swept = {}
     for case in CASES:
         _, mode, ahead = case.split("/")
         samples = by_case[case]
@@ -191,13 +189,10 @@ def main():
                                 f"{show(sample['gap'])} cycles after the frame ahead left, over the limit of {LIMIT}")
         if ahead.endswith("_end"):
             placed = {sample["gap"] for sample in samples}
+            swept[case] = sorted(offset for offset in placed if offset is not None and abs(offset) <= AROUND)
             for offset in range(-AROUND, AROUND + 1):
-                if offset in placed:
-                    continue
-                if ahead == "ptq_end":
+                if offset not in placed:
                     failures.append(f"{case}: missing, no probe {offset} cycles after the frame ahead's end word")
-                else:
-                    unreached.append(f"{case}: no probe {offset} cycles after the frame ahead's end word")
         elif ahead != "quiet" and not any(sample["placing"] == "back_to_back"
                                         or (sample["gap"] is not None and sample["gap"] <= WORD_CYCLES)
                                         for sample in counted):
@@ -225,8 +220,8 @@ def main():
                   f"first word {show(sample['gap'])} cycles after the frame ahead's end word)")
     stages = sorted({sample["stages"] for samples in by_case.values() for sample in samples})
     print(f"pop to transit input register: {','.join(str(value) for value in stages) or '-'} cycles")
-    for note in unreached:
-        print(f"not reached: {note}")
+    for case, offsets in swept.items():
+        print(f"{case} probes at {','.join(str(value) for value in offsets) or '-'} cycles after the end word")
 
     if failures:
         print()

@@ -27,7 +27,8 @@ module cut_through_tb;
   localparam int ATTEMPTS = 16;
   localparam int CLOSEST = 5;
   localparam int AROUND = 3;
-  localparam int AROUND_TRIES = 16;
+  localparam int PHASE_BINS = 16;
+  localparam int END_ATTEMPTS = 64;
   localparam int WAIT_CYCLES = 20000;
 
   localparam int SIDE_WEST = 0;
@@ -127,8 +128,11 @@ module cut_through_tb;
   bit     wrap_sof_seen [2];
   logic [47:0] wrap_sof_key [2];
 
+  realtime core_edge = 0;
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    core_edge = $realtime;
   end
 
   always @(negedge core_clk) begin
@@ -392,88 +396,180 @@ module cut_through_tb;
     wait_quiet();
   endtask
 
-  // The probe is sent a delay after the frame ahead left its egress's output register with its first
-  // word. The delay is moved so that the probe's first word reaches the transit input register in each
-  // of the first cycles after the frame ahead's end word left, up to CLOSEST. The receive clock's phase
-  // decides the cycle to within one either way, so the first cycle is given eight tries and every other
-  // two. The search ends early once the probe follows the frame ahead on the receive line.
-  // The end cases sweep every cycle from AROUND before the end word of a PTQ or STQ frame to AROUND
-  // after it. They aim at the earliest cycle not yet hit that has had fewer than AROUND_TRIES tries, and
-  // do not end early.
-  task automatic behind_probes(int ringlet, bit wrapped, int ahead);
+  // One frame ahead and a probe behind it, sent a delay in core cycles after the frame ahead left its
+  // egress's output register with its first word. The gap counts from the frame ahead's end word leaving
+  // the egress to the probe's first word in the transit input register.
+  task automatic probe_behind(int ringlet, bit wrapped, int ahead, int attempt, longint delay,
+                              output bit busy, output bit measured, output longint gap);
     int side = 1 - ringlet;
     bit around = ahead == AHEAD_PTQ_END || ahead == AHEAD_STQ_END;
-    int first = around ? -AROUND : 0;
-    int last = around ? AROUND : CLOSEST;
-    longint delay = (AHEAD_LENGTH / 8 - 3) * 12 + 3 - send_to_transit + first;
-    bit hit [AROUND + CLOSEST + 1];
-    int tries [AROUND + CLOSEST + 1];
-    int attempts = around ? AROUND_TRIES * (2 * AROUND + 1) : ATTEMPTS;
-    int target = first;
-    for (int attempt = 0; attempt < attempts && target <= last; attempt++) begin
-      logic [47:0] ahead_key;
-      logic [47:0] key;
-      longint anchor;
-      longint transit;
-      longint end_word;
-      longint gap;
-      bit busy;
-      wait_quiet();
-      // The phase of the line clocks to the core clock at the start decides which cycles a delay can
-      // reach, so the end cases start at a random time.
-      if (around) begin
-        #($urandom_range(0, 1200) * 1ns);
+    logic [47:0] ahead_key;
+    logic [47:0] key;
+    longint anchor;
+    longint transit;
+    longint end_word;
+    measured = 1'b0;
+    case (ahead)
+      AHEAD_PTQ, AHEAD_PTQ_END: begin
+        // the class C frame holds the egress, so the class A frame right behind it is queued
+        void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd2, ringlet, key)));
+        void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd0, ringlet, ahead_key)));
+        declare_ahead(ahead_key, ringlet, wrapped, ahead, attempt);
       end
-      case (ahead)
-        AHEAD_PTQ, AHEAD_PTQ_END: begin
-          // the class C frame holds the egress, so the class A frame right behind it is queued
-          void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd2, ringlet, key)));
-          void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd0, ringlet, ahead_key)));
+      AHEAD_STQ, AHEAD_STQ_END: begin
+        void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd1, ringlet, ahead_key)));
+        if (around) begin
           declare_ahead(ahead_key, ringlet, wrapped, ahead, attempt);
         end
-        AHEAD_STQ, AHEAD_STQ_END: begin
-          void'(send_ring(ringlet, ring(AHEAD_LENGTH, 2'd1, ringlet, ahead_key)));
-          if (around) begin
-            declare_ahead(ahead_key, ringlet, wrapped, ahead, attempt);
-          end
-        end
-        default: begin
-          // every add frame of a ringlet carries its station's address
-          write_at.delete(station_mac(ringlet));
-          wrap_at.delete(station_mac(ringlet));
-          ahead_key = send_add(ringlet, AHEAD_LENGTH);
-        end
-      endcase
-      wait_handoff(wrapped, ahead_key, anchor);
-      if (anchor < 0) begin
+      end
+      default: begin
+        // every add frame of a ringlet carries its station's address
+        write_at.delete(station_mac(ringlet));
+        wrap_at.delete(station_mac(ringlet));
+        ahead_key = send_add(ringlet, AHEAD_LENGTH);
+      end
+    endcase
+    wait_handoff(wrapped, ahead_key, anchor);
+    if (anchor < 0) begin
+      return;
+    end
+    if (delay > 0) begin
+      repeat (delay) @(posedge core_clk);
+    end
+    busy = ringlet == 0 ? u_src_west.busy() : u_src_east.busy();
+    key = send_probe(ringlet, wrapped, ahead, attempt);
+    wait_key(transit_at, key, "transit", transit);
+    wait_end_after(side, wrapped, anchor, end_word);
+    if (transit < 0 || end_word < 0) begin
+      return;
+    end
+    gap = transit + 1 - end_word;
+    measured = 1'b1;
+  endtask
+
+  // The delay is moved so that the probe's first word reaches the transit input register in each of the
+  // first cycles after the frame ahead's end word left, up to CLOSEST. The receive clock's phase decides
+  // the cycle to within one either way, so the first cycle is given eight tries and every other two. The
+  // search ends early once the probe follows the frame ahead on the receive line.
+  task automatic behind_probes(int ringlet, bit wrapped, int ahead);
+    longint delay = (AHEAD_LENGTH / 8 - 3) * 12 + 3 - send_to_transit;
+    bit hit [CLOSEST + 1];
+    int tries [CLOSEST + 1];
+    int target = 0;
+    for (int attempt = 0; attempt < ATTEMPTS && target <= CLOSEST; attempt++) begin
+      bit busy;
+      bit measured;
+      longint gap;
+      wait_quiet();
+      probe_behind(ringlet, wrapped, ahead, attempt, delay, busy, measured, gap);
+      if (!measured) begin
         return;
       end
-      if (delay > 0) begin
-        repeat (delay) @(posedge core_clk);
+      if (gap >= 0 && gap <= CLOSEST) begin
+        hit[gap] = 1;
       end
-      busy = ringlet == 0 ? u_src_west.busy() : u_src_east.busy();
-      key = send_probe(ringlet, wrapped, ahead, attempt);
-      wait_key(transit_at, key, "transit", transit);
-      wait_end_after(side, wrapped, anchor, end_word);
-      if (transit < 0 || end_word < 0) begin
-        return;
-      end
-      gap = transit + 1 - end_word;
-      if (gap >= first && gap <= last) begin
-        hit[gap + AROUND] = 1;
-      end
-      tries[target + AROUND]++;
-      if (!around && gap > target && (busy || delay <= 0)) begin
+      tries[target]++;
+      if (gap > target && (busy || delay <= 0)) begin
         break;
       end
-      if (around) begin
-        target = first;
-      end
-      while (target <= last && (hit[target + AROUND]
-                                || tries[target + AROUND] >= (around ? AROUND_TRIES : target == 0 ? 8 : 2))) begin
+      while (target <= CLOSEST && (hit[target] || tries[target] >= (target == 0 ? 8 : 2))) begin
         target++;
       end
       delay = delay + target - gap;
+    end
+    wait_quiet();
+  endtask
+
+  // The frame ahead starts on the receive clock edge after the send, so sending it on a rising edge
+  // whose next falling edge lies in the given bin of the core clock period sets the phase of the try.
+  task automatic wait_phase(int ringlet, int bin);
+    realtime core_period = 2 * CORE_HALF;
+    realtime phase;
+    do begin
+      if (ringlet == 0) begin
+        @(posedge west_rx_clk);
+      end else begin
+        @(posedge east_rx_clk);
+      end
+      phase = $realtime + LINE_HALF - core_edge;
+      phase = phase - core_period * $floor(phase / core_period);
+    end while (int'($floor(phase * PHASE_BINS / core_period)) % PHASE_BINS != bin);
+  endtask
+
+  function automatic longint distance(longint a, longint b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // The end cases aim at every cycle from AROUND before the end word of a PTQ or STQ frame to AROUND
+  // after it. The probe's first word and the end word reach the core clock through different line clocks,
+  // so at some phases of the core clock a delay one longer moves the probe two cycles and a cycle is
+  // skipped (ringlet 0 unwrapped behind an STQ frame reaches cycle +1 in only a few phases).
+  // Each try therefore starts at a chosen phase, one of PHASE_BINS, and the gap of every delay tried is
+  // kept per phase. A phase is passed by once two delays one apart fall either side of the cycle.
+  task automatic end_probes(int ringlet, bit wrapped, int ahead);
+    longint gaps [PHASE_BINS][longint];
+    bit hit [2 * AROUND + 1];
+    longint last_delay = (AHEAD_LENGTH / 8 - 3) * 12 + 3 - send_to_transit - AROUND;
+    longint last_gap = -AROUND;
+    int attempt = 0;
+    for (int target = -AROUND; target <= AROUND; target++) begin
+      for (int step = 0; step < PHASE_BINS && !hit[target + AROUND] && attempt < END_ATTEMPTS; step++) begin
+        // 7 is prime to the bin count, so the first tries spread over the period
+        int bin = step * 7 % PHASE_BINS;
+        while (!hit[target + AROUND] && attempt < END_ATTEMPTS) begin
+          bit known = 1'b0;
+          bit bounded_below = 1'b0;
+          bit bounded_above = 1'b0;
+          longint below;
+          longint above;
+          longint near_delay = last_delay;
+          longint near_gap = last_gap;
+          longint delay;
+          bit busy;
+          bit measured;
+          longint gap;
+          longint phase_gaps [longint] = gaps[bin];
+          foreach (phase_gaps[tried]) begin
+            if (phase_gaps[tried] < target && (!bounded_below || tried > below)) begin
+              below = tried;
+              bounded_below = 1'b1;
+            end
+            if (phase_gaps[tried] > target && (!bounded_above || tried < above)) begin
+              above = tried;
+              bounded_above = 1'b1;
+            end
+            if (!known || distance(phase_gaps[tried], target) < distance(near_gap, target)) begin
+              near_delay = tried;
+              near_gap = phase_gaps[tried];
+              known = 1'b1;
+            end
+          end
+          if (bounded_below && bounded_above && above - below <= 1) begin
+            break;
+          end
+          delay = near_delay + target - near_gap;
+          if (bounded_below && delay <= below) begin
+            delay = below + 1;
+          end
+          if (bounded_above && delay >= above) begin
+            delay = above - 1;
+          end
+
+          wait_quiet();
+          wait_phase(ringlet, bin);
+          probe_behind(ringlet, wrapped, ahead, attempt, delay, busy, measured, gap);
+          attempt++;
+          if (!measured) begin
+            return;
+          end
+          gaps[bin][delay] = gap;
+          last_delay = delay;
+          last_gap = gap;
+          if (gap >= -AROUND && gap <= AROUND) begin
+            hit[gap + AROUND] = 1;
+          end
+        end
+      end
     end
     wait_quiet();
   endtask
@@ -564,9 +660,11 @@ module cut_through_tb;
         warm_up(ringlet);
         quiet_probes(ringlet, 1'(wrapped));
         cut_probes(ringlet, 1'(wrapped));
-        for (int ahead = AHEAD_PTQ; ahead <= AHEAD_STQ_END; ahead++) begin
+        for (int ahead = AHEAD_PTQ; ahead <= AHEAD_ADD; ahead++) begin
           behind_probes(ringlet, 1'(wrapped), ahead);
         end
+        end_probes(ringlet, 1'(wrapped), AHEAD_PTQ_END);
+        end_probes(ringlet, 1'(wrapped), AHEAD_STQ_END);
       end
       wrap_ringlet(ringlet, 1'b0);
     end
