@@ -378,3 +378,27 @@ partition synthesis, new and frozen RTL           estimates miss by 0.09 and 0.0
 
 Not run: gate-level simulation, layout, routed timing and sign-off of either level, and BIST and scan
 with the new registers beyond the four-state check.
+
+The findings were then acted on as follows.
+
+====== ==========================================================================================
+Case   Outcome
+====== ==========================================================================================
+FC-1   Wrap budget restated with both request registers, the wrap link's two cycles and the time a
+       maximum frame holds its egress (1,592 byte times): 20.57 us after a second failure.
+FC-2   Named in the Wrap budget (20.61 us at most). Not added to ``+test=wrap``, so only the directed
+       runs above cover it.
+FC-3   ``+test=wrap`` fails a second failure or a recovery above one maximum frame and 8 cycles, and
+       holds the carrier, discarding and two recovery cases. The two recovery cases fail on the frozen
+       RTL (38,508 ns) and pass on the new one.
+FC-4   Not done. The egress and wrap link models still have no hold, so its effect on parking,
+       take-over and the grant pipeline rests on the reasoning above and on simulation.
+FC-5   Stated in Protection and in the integration notes' known behaviour. ``+test=flap`` lets a frame
+       in flight leave on either port while the pins flap, since a frame held through the moves leaves
+       under the new state.
+FC-6   Tied low in the scan shift bench. Both levels were laid out again.
+FC-7   The routed partition meets setup with +0.257 ns at the slow corner, so the hold term was left
+       unregistered.
+FC-8   The end sweeps aim by the receive clock's phase and reach every cycle, and the judge fails on a
+       cycle that was not reached.
+====== ==========================================================================================
