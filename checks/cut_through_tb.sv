@@ -68,9 +68,11 @@ module cut_through_tb;
   always @(host_sck, host_cs_n, host_mosi) {spi_sck, spi_cs_n, spi_mosi} = {host_sck, host_cs_n, host_mosi};
 
   tb_line_monitor #(.NAME("east_tx"), .PORT(PORT_EAST)) u_mon_east (
-    .clk(east_tx_clk), .data(east_tx_data), .ctl(east_tx_ctl), .relaxed(relaxed));
+    .clk(east_tx_clk), .data(east_tx_data), .ctl(east_tx_ctl), .relaxed(relaxed), .chip_rst_n(rst_n),
+    .watched(1'b1));
   tb_line_monitor #(.NAME("west_tx"), .PORT(PORT_WEST)) u_mon_west (
-    .clk(west_tx_clk), .data(west_tx_data), .ctl(west_tx_ctl), .relaxed(relaxed));
+    .clk(west_tx_clk), .data(west_tx_data), .ctl(west_tx_ctl), .relaxed(relaxed), .chip_rst_n(rst_n),
+    .watched(1'b1));
 
   tb_spi_master u_spi (.sck(host_sck), .cs_n(host_cs_n), .mosi(host_mosi), .miso(spi_miso));
 
