@@ -33,6 +33,9 @@ Record                                         Level       Stage  WNS ns    TNS 
 ``polydeuces_route.rst`` (routed views)        polydeuces  final  -0.085    see file +0.107   see file  see file  52.1
 ``polydeuces_route.rst`` (clock branch)        polydeuces  final  +0.887    0.00     +0.110   616       see file  52.1
 ``polydeuces_closure.rst`` (release layout)    polydeuces  final  +0.707    0.00     +0.114   see file  see file  52.1
+``gatesim_trace.rst``                          polydeuces  gates  see file
+``release_1_1.rst`` (partition)                rpr_span    final  +0.159    0.00     +0.137   see file  251,102   52.7
+``release_1_1.rst`` (top)                      polydeuces  final  see file  see file see file  587       see file  52.2
 =============================================  ==========  =====  ========  =======  =======  ========  ========  ======
 
 Hold in the two placement repair rows is after the few hold buffers that the setup repair adds. Final
