@@ -124,6 +124,45 @@ Partition, ``make signoff-release-rpr_span`` on the same build (``build/signoff/
     figures: bench_wrap_time_ns=20055 bench_isolation_time_ns=20443 bench_line_mbps_min=622.08 bench_class_a_lost=0 bench_wrap_ineligible_dropped=2 synth_cells=8558 die_area_um2=1.026e+06 core_area_um2=1.01e+06 cell_area_um2=2.511e+05 wire_length_um=1.2527e+06 power_mw=9.343 period_ns=8.51 setup_slack_ns=0.25714 hold_slack_ns=0.12298 timed_endpoints=13773 exceptions=3 excepted_endpoints=4644
     SIGNOFF PASS rpr_span: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+Top, ``make signoff-release-polydeuces`` on the same build (``build/signoff/polydeuces.release``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  bench        18 of 18 items passed, 77 s
+    PASS  crossings    12 of 12 items passed, 154 s
+    PASS  equiv        6 of 6 items passed, 160 s
+    PASS  grid         11 of 11 items passed, 237 s
+    PASS  placement    3 of 3 items passed, 254 s
+    PASS  parasitics   3 of 3 items passed, 266 s
+    PASS  electrical   28 of 28 items passed, 268 s
+    PASS  slack        69 of 69 items passed, 273 s
+    PASS  antenna      1 of 1 items passed, 280 s
+    PASS  coverage     3 of 3 items passed, 290 s
+    PASS  corners      15 of 15 items passed, 290 s
+    PASS  exceptions   3 of 3 items passed, 424 s
+    PASS  constrained  26 of 26 items passed, 425 s
+    PASS  clocks       39 of 39 items passed, 425 s
+    PASS  sdc          34 of 34 items passed, 427 s
+    PASS  macros       11 of 11 items passed, 532 s
+    PASS  power        8 of 8 items passed, 540 s
+    PASS  routing      6 of 6 items passed, 551 s
+    PASS  gatesim      20 of 20 items passed, 584 s
+    PASS  mutants      2 of 2 items passed, 1104 s
+    PASS  ir           2 of 2 items passed, 1113 s
+    PASS  rtl          7 of 7 items passed, 1217 s
+    PASS  lvs          25 of 25 items passed, 2861 s
+    PASS  drc          3 of 3 items passed, 2924 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_wrap_time_ns=20055 bench_isolation_time_ns=20443 bench_line_mbps_min=622.08 bench_class_a_lost=0 bench_wrap_ineligible_dropped=2 synth_cells=24631 die_area_um2=8.9162e+06 core_area_um2=5.2176e+06 cell_area_um2=7.1173e+05 wire_length_um=3.4397e+06 power_mw=104.93 period_ns=8.51 setup_slack_ns=0.84209 hold_slack_ns=0.12345 timed_endpoints=53098 exceptions=11 excepted_endpoints=36600 max_delays_ns=48.51
+    SIGNOFF PASS polydeuces: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.0
 -----------
 
