@@ -51,7 +51,7 @@ Release 1.0 figures are from the release build at eca2104, release 1.1 figures f
 Figure                          Release 1.0                  Release 1.1
 =============================== ============================ ============================
 Partition verdict               SIGNOFF PASS                 SIGNOFF PASS (and --release)
-Top verdict                     FAIL (gatesim)               SIGNOFF PASS
+Top verdict                     FAIL (gatesim)               SIGNOFF PASS (and --release)
 Partition setup, hold           +0.130 ns, +0.126 ns         +0.257 ns, +0.123 ns
 Top setup, hold                 +0.633 ns, +0.085 ns         +0.842 ns, +0.123 ns
 Top IR drop                     0.67% (8.1 mV)               0.85% (10.2 mV)
