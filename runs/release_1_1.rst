@@ -45,7 +45,7 @@ Before and after
 ----------------
 
 Release 1.0 figures are from the release build at eca2104, release 1.1 figures from the clean-checkout
-``make signoff`` at cb27ed3. Both layouts are built at 8 threads.
+``make signoff`` at 4b7cb8b (the same at cb27ed3). Both layouts are built at 8 threads.
 
 =============================== ============================ ============================
 Figure                          Release 1.0                  Release 1.1
@@ -67,11 +67,17 @@ The isolation figure rose because the wrap run now measures the carrier case, in
 egress's maximum frame is still on the other egress's port when the second span fails. Without the
 hold, the two recovery cases take 38,508 ns.
 
-The clean run exited non-zero on one project script. ``make cut-through-final`` saw no frame on the
+The first clean run, at cb27ed3, exited non-zero on one project script. ``make cut-through-final`` saw no frame on the
 pins, because the cut-through bench left the line monitors' new reset and watch inputs unconnected, so
 the monitors never armed. Commit 4b7cb8b connects them, and the measurement then passes on the same
 routed netlists (7 cycles unwrapped, 8 wrapped, every aimed cycle reached). The RTL measurement had
-passed with an earlier bench, and the change that added the inputs was not run through it.
+passed with an earlier bench, and the change that added the inputs was not run through it. The second
+clean run, at 4b7cb8b, passed every step and exited 0, and its release runs passed at both levels.
+
+The kit's extra DRC rules on the top's GDS (``make drc-extra``, its maximal deck on one process) gave no
+verdict: a run on a GDS equal to release 1.1's in every shape was stopped unfinished after four and a
+half hours, and one on release 1.0's GDS after five and a half. The deck writes nothing before its end, so where its
+time goes is not known.
 
 Surviving mutants
 -----------------

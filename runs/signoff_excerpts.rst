@@ -6,39 +6,39 @@ Verdict lines of the sign-off runs named below, copied from their output (notes 
 Release 1.1
 -----------
 
-Partition, in ``make signoff`` from a clean checkout at commit cb27ed3 with ``--record``
+Partition, in ``make signoff`` from a clean checkout at commit 4b7cb8b with ``--record``
 (``build/signoff/rpr_span``)::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 2 s
-    PASS  structure    6 of 6 items passed, 9 s
-    PASS  placement    3 of 3 items passed, 38 s
-    PASS  design       14 of 14 items passed, 48 s
-    PASS  equiv        6 of 6 items passed, 57 s
-    PASS  grid         7 of 7 items passed, 64 s
-    PASS  antenna      1 of 1 items passed, 76 s
-    PASS  parasitics   3 of 3 items passed, 152 s
-    PASS  corners      15 of 15 items passed, 154 s
-    PASS  electrical   28 of 28 items passed, 170 s
-    PASS  slack        63 of 63 items passed, 171 s
-    PASS  bench        13 of 13 items passed, 177 s
-    PASS  crossings    4 of 4 items passed, 177 s
-    PASS  routing      6 of 6 items passed, 184 s
-    PASS  macros       7 of 7 items passed, 226 s
-    PASS  lvs          10 of 10 items passed, 303 s
-    PASS  coverage     3 of 3 items passed, 326 s
-    PASS  power        3 of 3 items passed, 358 s
-    PASS  rtl          7 of 7 items passed, 384 s
-    PASS  exceptions   3 of 3 items passed, 434 s
-    PASS  clocks       15 of 15 items passed, 434 s
-    PASS  constrained  26 of 26 items passed, 434 s
-    PASS  sdc          29 of 29 items passed, 436 s
-    PASS  ir           2 of 2 items passed, 514 s
-    PASS  gatesim      20 of 20 items passed, 572 s
-    PASS  drc          3 of 3 items passed, 736 s
-    PASS  mutants      2 of 2 items passed, 854 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 15 s
+    PASS  placement    3 of 3 items passed, 18 s
+    PASS  antenna      1 of 1 items passed, 42 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  parasitics   3 of 3 items passed, 223 s
+    PASS  corners      15 of 15 items passed, 225 s
+    PASS  bench        13 of 13 items passed, 225 s
+    PASS  grid         7 of 7 items passed, 228 s
+    PASS  electrical   28 of 28 items passed, 241 s
+    PASS  slack        63 of 63 items passed, 256 s
+    PASS  crossings    4 of 4 items passed, 276 s
+    PASS  routing      6 of 6 items passed, 280 s
+    PASS  power        3 of 3 items passed, 307 s
+    PASS  lvs          10 of 10 items passed, 486 s
+    PASS  macros       7 of 7 items passed, 499 s
+    PASS  exceptions   3 of 3 items passed, 598 s
+    PASS  constrained  26 of 26 items passed, 598 s
+    PASS  clocks       15 of 15 items passed, 598 s
+    PASS  sdc          29 of 29 items passed, 600 s
+    PASS  ir           2 of 2 items passed, 698 s
+    PASS  rtl          7 of 7 items passed, 734 s
+    PASS  coverage     3 of 3 items passed, 760 s
+    PASS  gatesim      20 of 20 items passed, 880 s
+    PASS  drc          3 of 3 items passed, 933 s
+    PASS  mutants      2 of 2 items passed, 1066 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
@@ -48,36 +48,36 @@ Partition, in ``make signoff`` from a clean checkout at commit cb27ed3 with ``--
 
 Top, in the same run (``build/signoff/polydeuces``)::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 11 s
-    PASS  structure    7 of 7 items passed, 48 s
-    PASS  bench        18 of 18 items passed, 52 s
-    PASS  equiv        6 of 6 items passed, 126 s
-    PASS  coverage     3 of 3 items passed, 156 s
-    PASS  crossings    12 of 12 items passed, 180 s
-    PASS  placement    3 of 3 items passed, 223 s
-    PASS  antenna      1 of 1 items passed, 296 s
-    PASS  grid         11 of 11 items passed, 302 s
-    PASS  parasitics   3 of 3 items passed, 323 s
-    PASS  electrical   28 of 28 items passed, 336 s
-    PASS  slack        69 of 69 items passed, 351 s
-    PASS  corners      15 of 15 items passed, 379 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  bench        18 of 18 items passed, 60 s
+    PASS  equiv        6 of 6 items passed, 131 s
+    PASS  crossings    12 of 12 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 166 s
+    PASS  antenna      1 of 1 items passed, 182 s
+    PASS  placement    3 of 3 items passed, 242 s
+    PASS  grid         11 of 11 items passed, 269 s
+    PASS  parasitics   3 of 3 items passed, 315 s
+    PASS  electrical   28 of 28 items passed, 320 s
+    PASS  slack        69 of 69 items passed, 337 s
+    PASS  corners      15 of 15 items passed, 364 s
     PASS  macros       11 of 11 items passed, 385 s
-    PASS  gatesim      20 of 20 items passed, 468 s
-    PASS  exceptions   3 of 3 items passed, 490 s
-    PASS  constrained  26 of 26 items passed, 491 s
-    PASS  clocks       39 of 39 items passed, 492 s
-    PASS  sdc          34 of 34 items passed, 495 s
-    PASS  power        8 of 8 items passed, 499 s
-    PASS  mutants      2 of 2 items passed, 655 s
-    PASS  routing      6 of 6 items passed, 655 s
-    PASS  ir           2 of 2 items passed, 1192 s
-    PASS  rtl          7 of 7 items passed, 1418 s
-    PASS  lvs          25 of 25 items passed, 2949 s
-    PASS  drc          3 of 3 items passed, 3237 s
+    PASS  gatesim      20 of 20 items passed, 404 s
+    PASS  power        8 of 8 items passed, 523 s
+    PASS  exceptions   3 of 3 items passed, 528 s
+    PASS  clocks       39 of 39 items passed, 528 s
+    PASS  constrained  26 of 26 items passed, 528 s
+    PASS  sdc          34 of 34 items passed, 531 s
+    PASS  mutants      2 of 2 items passed, 632 s
+    PASS  routing      6 of 6 items passed, 666 s
+    PASS  ir           2 of 2 items passed, 1135 s
+    PASS  rtl          7 of 7 items passed, 1282 s
+    PASS  lvs          25 of 25 items passed, 2951 s
+    PASS  drc          3 of 3 items passed, 3083 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        5 of 5 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -87,36 +87,36 @@ Top, in the same run (``build/signoff/polydeuces``)::
 
 Partition, ``make signoff-release-rpr_span`` on the same build (``build/signoff/rpr_span.release``)::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  structure    6 of 6 items passed, 15 s
-    PASS  placement    3 of 3 items passed, 58 s
-    PASS  grid         7 of 7 items passed, 63 s
-    PASS  equiv        6 of 6 items passed, 66 s
-    PASS  design       14 of 14 items passed, 66 s
-    PASS  antenna      1 of 1 items passed, 108 s
-    PASS  macros       7 of 7 items passed, 140 s
-    PASS  routing      6 of 6 items passed, 334 s
-    PASS  power        3 of 3 items passed, 456 s
-    PASS  drc          3 of 3 items passed, 543 s
-    PASS  crossings    4 of 4 items passed, 574 s
-    PASS  bench        13 of 13 items passed, 600 s
-    PASS  coverage     3 of 3 items passed, 623 s
-    PASS  ir           2 of 2 items passed, 625 s
-    PASS  parasitics   3 of 3 items passed, 658 s
-    PASS  electrical   28 of 28 items passed, 658 s
-    PASS  corners      15 of 15 items passed, 658 s
-    PASS  slack        63 of 63 items passed, 659 s
-    PASS  lvs          10 of 10 items passed, 678 s
-    PASS  rtl          7 of 7 items passed, 758 s
-    PASS  exceptions   3 of 3 items passed, 831 s
-    PASS  constrained  26 of 26 items passed, 831 s
-    PASS  clocks       15 of 15 items passed, 831 s
-    PASS  sdc          29 of 29 items passed, 834 s
-    PASS  gatesim      20 of 20 items passed, 946 s
-    PASS  mutants      2 of 2 items passed, 1226 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 11 s
+    PASS  crossings    4 of 4 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 69 s
+    PASS  antenna      1 of 1 items passed, 79 s
+    PASS  equiv        6 of 6 items passed, 144 s
+    PASS  routing      6 of 6 items passed, 206 s
+    PASS  macros       7 of 7 items passed, 244 s
+    PASS  placement    3 of 3 items passed, 278 s
+    PASS  parasitics   3 of 3 items passed, 373 s
+    PASS  corners      15 of 15 items passed, 373 s
+    PASS  electrical   28 of 28 items passed, 373 s
+    PASS  slack        63 of 63 items passed, 373 s
+    PASS  power        3 of 3 items passed, 384 s
+    PASS  coverage     3 of 3 items passed, 451 s
+    PASS  drc          3 of 3 items passed, 488 s
+    PASS  lvs          10 of 10 items passed, 516 s
+    PASS  bench        13 of 13 items passed, 538 s
+    PASS  exceptions   3 of 3 items passed, 549 s
+    PASS  clocks       15 of 15 items passed, 550 s
+    PASS  constrained  26 of 26 items passed, 550 s
+    PASS  sdc          29 of 29 items passed, 551 s
+    PASS  rtl          7 of 7 items passed, 614 s
+    PASS  ir           2 of 2 items passed, 628 s
+    PASS  gatesim      20 of 20 items passed, 702 s
+    PASS  mutants      2 of 2 items passed, 978 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
@@ -126,42 +126,45 @@ Partition, ``make signoff-release-rpr_span`` on the same build (``build/signoff/
 
 Top, ``make signoff-release-polydeuces`` on the same build (``build/signoff/polydeuces.release``)::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 4 s
-    PASS  size         2 of 2 items passed, 9 s
-    PASS  structure    7 of 7 items passed, 48 s
-    PASS  bench        18 of 18 items passed, 77 s
-    PASS  crossings    12 of 12 items passed, 154 s
-    PASS  equiv        6 of 6 items passed, 160 s
-    PASS  grid         11 of 11 items passed, 237 s
-    PASS  placement    3 of 3 items passed, 254 s
-    PASS  parasitics   3 of 3 items passed, 266 s
-    PASS  electrical   28 of 28 items passed, 268 s
-    PASS  slack        69 of 69 items passed, 273 s
-    PASS  antenna      1 of 1 items passed, 280 s
-    PASS  coverage     3 of 3 items passed, 290 s
-    PASS  corners      15 of 15 items passed, 290 s
-    PASS  exceptions   3 of 3 items passed, 424 s
-    PASS  constrained  26 of 26 items passed, 425 s
-    PASS  clocks       39 of 39 items passed, 425 s
-    PASS  sdc          34 of 34 items passed, 427 s
-    PASS  macros       11 of 11 items passed, 532 s
-    PASS  power        8 of 8 items passed, 540 s
-    PASS  routing      6 of 6 items passed, 551 s
-    PASS  gatesim      20 of 20 items passed, 584 s
-    PASS  mutants      2 of 2 items passed, 1104 s
-    PASS  ir           2 of 2 items passed, 1113 s
-    PASS  rtl          7 of 7 items passed, 1217 s
-    PASS  lvs          25 of 25 items passed, 2861 s
-    PASS  drc          3 of 3 items passed, 2924 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  crossings    12 of 12 items passed, 177 s
+    PASS  antenna      1 of 1 items passed, 275 s
+    PASS  bench        18 of 18 items passed, 318 s
+    PASS  coverage     3 of 3 items passed, 341 s
+    PASS  placement    3 of 3 items passed, 425 s
+    PASS  parasitics   3 of 3 items passed, 514 s
+    PASS  electrical   28 of 28 items passed, 516 s
+    PASS  slack        69 of 69 items passed, 523 s
+    PASS  corners      15 of 15 items passed, 532 s
+    PASS  grid         11 of 11 items passed, 722 s
+    PASS  routing      6 of 6 items passed, 848 s
+    PASS  exceptions   3 of 3 items passed, 878 s
+    PASS  constrained  26 of 26 items passed, 883 s
+    PASS  clocks       39 of 39 items passed, 885 s
+    PASS  gatesim      20 of 20 items passed, 892 s
+    PASS  sdc          34 of 34 items passed, 960 s
+    PASS  power        8 of 8 items passed, 1087 s
+    PASS  macros       11 of 11 items passed, 1096 s
+    PASS  rtl          7 of 7 items passed, 1274 s
+    PASS  ir           2 of 2 items passed, 1309 s
+    PASS  mutants      2 of 2 items passed, 1982 s
+    PASS  drc          3 of 3 items passed, 3091 s
+    PASS  lvs          25 of 25 items passed, 3823 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        5 of 5 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       20 of 20 items passed, 0 s
     figures: bench_wrap_time_ns=20055 bench_isolation_time_ns=20443 bench_line_mbps_min=622.08 bench_class_a_lost=0 bench_wrap_ineligible_dropped=2 synth_cells=24631 die_area_um2=8.9162e+06 core_area_um2=5.2176e+06 cell_area_um2=7.1173e+05 wire_length_um=3.4397e+06 power_mw=104.93 period_ns=8.51 setup_slack_ns=0.84209 hold_slack_ns=0.12345 timed_endpoints=53098 exceptions=11 excepted_endpoints=36600 max_delays_ns=48.51
     SIGNOFF PASS polydeuces: 31 passed; not applicable: frozen, rebuilt, faults
+
+The clean run at cb27ed3 before it gave the same verdicts and figures at both levels, ordinary and
+release, and failed only the project's ``make cut-through-final`` (``release_1_1.rst``).
 
 Release 1.0
 -----------
