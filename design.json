@@ -17,6 +17,7 @@
     "rtl/primary_queue.sv",
     "rtl/protection.sv",
     "rtl/reg_file.sv",
+    "rtl/revision_cells.sv",
     "rtl/reset_sync.sv",
     "rtl/rpr_span.sv",
     "rtl/rx_unit.sv",

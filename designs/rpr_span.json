@@ -41,6 +41,7 @@
       "rtl/polydeuces.sv",
       "rtl/protection.sv",
       "rtl/reg_file.sv",
+      "rtl/revision_cells.sv",
       "rtl/spi_slave.sv",
       "tb/tb_frame_pkg.sv",
       "tb/tb_line_source.sv",

@@ -78,7 +78,8 @@ Bring-up
    byte, so the framers and the host ignore them until then. While ``rst_n`` is low the ports send
    idle and ``add_ready`` is 0.
 2. Release ``rst_n``. Every register is at its reset value, and CONTROL is 0, so all domains run.
-3. Read ID (0x00) and check 0x52505201. This is valid as the first transfer after reset.
+3. Read ID (0x00) and check that bits [31:8] read 0x525052. Bits [7:4] give the all-layer revision and
+   bits [3:0] the metal revision, 0x20 for release 1.2. This is valid as the first transfer after reset.
 4. Write CONTROL = 0x10 to hold the core datapath while the node is configured.
 5. Write MAC_LO and MAC_HI, STQ_THRESHOLD if the default 0x20 does not suit, and IRQ_MASK.
 6. Run BIST (below) and check BIST_STATUS.pass. BIST leaves every entry of the steering table 0,

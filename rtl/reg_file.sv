@@ -37,7 +37,10 @@ module reg_file (
   output logic        irq_n
 );
 
-  localparam logic [31:0] CHIP_ID = 32'h5250_5201;
+  // the revision byte is the all-layer revision over the metal revision
+  localparam logic [23:0] CHIP_ID = 24'h52_5052;
+  localparam logic [3:0] BASE_REVISION = 4'h2;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
@@ -72,6 +75,13 @@ module reg_file (
   logic [31:0][31:0] ringlet_count;
   logic [3:0][31:0]  client_count;
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  revision_cells #(
+    .VALUE ({BASE_REVISION, METAL_REVISION})
+  ) u_revision (
+    .revision (revision)
+  );
 
   function automatic logic written(input logic [7:0] addr);
     return host_write && (host_addr == addr);
@@ -282,7 +292,7 @@ module reg_file (
   always_comb begin
     read_value = '0;
     case (read_addr)
-      ADDR_ID: read_value = CHIP_ID;
+      ADDR_ID: read_value = {CHIP_ID, revision};
       ADDR_CONTROL: read_value[4:0] = control;
       ADDR_MAC_LO: read_value = cfg_mac[31:0];
       ADDR_MAC_HI: read_value[15:0] = cfg_mac[47:32];
