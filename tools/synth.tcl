@@ -48,8 +48,10 @@ set_clock_gating -cells sg13g2_slgcp_1
 set sdc_mode func
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# clock gates of the text, even where always enabled
+# clock gates of the text, even where always enabled, and the revision's tie cells, the unused one of
+# each pair included, so that a metal change can rejoin a bit
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo"]
 
 synthesize -effort high -stages $out_dir/eq/stages
 write_hints $out_dir/eq/hints
