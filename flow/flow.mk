@@ -1,6 +1,6 @@
 PNR ?= openroad
 FLOW_THREADS ?= 4
-FLOW_COMMON := $(addprefix flow/common/,checks.tcl macros.tcl scan.tcl trees.tcl)
+FLOW_COMMON := $(addprefix flow/common/,checks.tcl macros.tcl scan.tcl spares.tcl trees.tcl)
 PLACE_LEVELS := rpr_span polydeuces
 FLOW_LIB_DIR := build/flow/lib
 SRAM_VIEW := RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common trees.tcl]
 source [file join [file dirname [info script]] .. common top_regions.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
@@ -19,6 +20,11 @@ puts "scan: top segments of $lengths flops, $latches lockup latches"
 
 # placement with timing, then repair
 global_placement -density $place_density -timing_driven -skip_io
+
+# spare groups after the scan chains, so that no chain takes a spare flop, and the revision's ties kept
+set spare_sites [spare_group_sites $spare_bin $spare_reach]
+puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
+puts "revision: [keep_revision_cells u_regs.u_revision.*] tie cells kept"
 
 # Each domain's reset leaves its synchronizer's bypass multiplexer for up to thousands of registers, and
 # the design repair would string its buffers into a chain. Each gets a tree by location instead, zone by

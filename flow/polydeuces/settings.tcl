@@ -90,6 +90,23 @@ set lockup_master sg13g2_dllrq_1
 # synchronizer first stages, which no change of clock tree may follow on a chain
 set first_stage_pattern {*.meta*}
 
+# spare groups
+# Every standard cell must have a group within 200 um on the routed layout. Sites are chosen on bins of
+# 20 um, so a cell and its group's site may each lie up to 14 um from their bins' centres, and the reach
+# between bins is 170 um.
+set spare_masters {
+  inv   sg13g2_inv_1   {A}
+  inv   sg13g2_inv_1   {A}
+  buf   sg13g2_buf_1   {A}
+  nand2 sg13g2_nand2_1 {A B}
+  nor2  sg13g2_nor2_1  {A B}
+  andor sg13g2_a21o_1  {A1 A2 B1}
+  mux2  sg13g2_mux2_1  {A0 A1 S}
+  flop  sg13g2_dfrbp_1 {D RESET_B}
+}
+set spare_bin 20
+set spare_reach 170
+
 # timing from the clock tree on
 # The constraints of bist are those of func, so func stands for both.
 set timed_modes {func shift}

@@ -2,6 +2,7 @@ set stage place
 set previous_stage 2_pdn
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
@@ -13,6 +14,10 @@ puts "scan: segments of $lengths flops"
 
 # placement with timing, then repair
 global_placement -density $place_density -timing_driven
+
+# spare groups after the scan chains, so that no chain takes a spare flop
+set spare_sites [spare_group_sites $spare_bin $spare_reach]
+puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
 estimate_parasitics -placement
 # The scan enable is held at 0 by case analysis, which repairs leave alone. It is freed for the repair,
 # so that it gets a buffer tree, and held again for timing.

@@ -69,6 +69,23 @@ set scan_flop_map {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 
+# spare groups
+# Every standard cell must have a group within 200 um on the routed layout. Sites are chosen on bins of
+# 20 um, so a cell and its group's site may each lie up to 14 um from their bins' centres, and the reach
+# between bins is 170 um.
+set spare_masters {
+  inv   sg13g2_inv_1   {A}
+  inv   sg13g2_inv_1   {A}
+  buf   sg13g2_buf_1   {A}
+  nand2 sg13g2_nand2_1 {A B}
+  nor2  sg13g2_nor2_1  {A B}
+  andor sg13g2_a21o_1  {A1 A2 B1}
+  mux2  sg13g2_mux2_1  {A0 A1 S}
+  flop  sg13g2_dfrbp_1 {D RESET_B}
+}
+set spare_bin 20
+set spare_reach 170
+
 # clock tree and repair
 # Liberty's fanout limit of 8 holds on clock nets too, so no leaf cluster may be larger.
 set cts_cluster_size 8
