@@ -21,11 +21,6 @@ puts "scan: top segments of $lengths flops, $latches lockup latches"
 # placement with timing, then repair
 global_placement -density $place_density -timing_driven -skip_io
 
-# spare groups after the scan chains, so that no chain takes a spare flop, and the revision's ties kept
-set spare_sites [spare_group_sites $spare_bin $spare_reach]
-puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
-puts "revision: [keep_revision_cells u_regs.u_revision.*] tie cells kept"
-
 # Each domain's reset leaves its synchronizer's bypass multiplexer for up to thousands of registers, and
 # the design repair would string its buffers into a chain. Each gets a tree by location instead, zone by
 # zone round the partitions. So does the chip reset, which runs from its pad to every domain's
@@ -58,6 +53,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 puts "regions: [join_region_feeders] cells joined"
+
+# Spare groups after the scan chains, so that no chain takes a spare flop, and after the repairs, so
+# that their buffers have spares within reach too. The revision's ties are kept from later repairs.
+set spare_sites [spare_group_sites $spare_bin $spare_reach]
+puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
+puts "revision: [keep_revision_cells u_regs.u_revision.*] tie cells kept"
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -14,10 +14,6 @@ puts "scan: segments of $lengths flops"
 
 # placement with timing, then repair
 global_placement -density $place_density -timing_driven
-
-# spare groups after the scan chains, so that no chain takes a spare flop
-set spare_sites [spare_group_sites $spare_bin $spare_reach]
-puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
 estimate_parasitics -placement
 # The scan enable is held at 0 by case analysis, which repairs leave alone. It is freed for the repair,
 # so that it gets a buffer tree, and held again for timing.
@@ -30,6 +26,11 @@ detailed_placement
 # its 560 storage registers are left on small drivers by the design repair alone.
 estimate_parasitics -placement
 repair_timing -setup
+
+# Spare groups after the scan chains, so that no chain takes a spare flop, and after the repairs, so
+# that their buffers have spares within reach too.
+set spare_sites [spare_group_sites $spare_bin $spare_reach]
+puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
 detailed_placement
 global_connect
 estimate_parasitics -placement
