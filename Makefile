@@ -14,10 +14,12 @@ include tools/checks.mk
 -include model/model.mk
 include checks/flat.mk
 -include checks/drc_extra.mk
+-include checks/eco_checks.mk
 -include flow/handoff.mk
 -include tools/cut_through.mk
 -include tools/tester.mk
 -include flow/bond.mk
+-include flow/eco.mk
 
 # bench, design and lock checks of each level (the partition is tested by the top's bench)
 bench:
