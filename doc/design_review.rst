@@ -386,8 +386,14 @@ Case   Outcome
 ====== ==========================================================================================
 FC-1   Wrap budget restated with both request registers, the wrap link's two cycles and the time a
        maximum frame holds its egress (1,592 byte times): 20.57 us after a second failure.
-FC-2   Named in the Wrap budget (20.61 us at most). Not added to ``+test=wrap``, so only the directed
-       runs above cover it.
+FC-2   Closed. ``+test=wrap`` holds the three-move case. The east pin is aimed by halving at the
+       opening of a queued maximum add frame at the east egress, and the west pin follows 10, 30, 60,
+       120 or 1,000 ns later. Isolation took 20,541.5, 20,510.3, 20,484.3, 20,427.8 and 19,550.5 ns, at
+       most 20,551.5 ns from the east pin. With the east pin two cycles earlier the east egress enters
+       forward at once, forwards the frame that opens before the hold reaches it, and leaves forward at
+       its end (at most 20,540.9 ns from the west pin). Each case fails above one maximum frame and 8
+       cycles, and all of them failed with the bound lowered by 350 ns (bench under sign-off, release
+       1.2).
 FC-3   ``+test=wrap`` fails a second failure or a recovery above one maximum frame and 8 cycles, and
        holds the carrier, discarding and two recovery cases. The two recovery cases fail on the frozen
        RTL (38,508 ns) and pass on the new one.

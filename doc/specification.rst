@@ -363,8 +363,9 @@ still be finishing ends within the same maximum frame as the first egress's. The
 follows in the four cycles after the first acknowledgement. The worst case is 20.47 us and 12
 cycles (20.57 us), within the target of 20.85 us. A second failure while the first move still waits
 for its frame gives three moves in a row. Each egress is held from the change that concerns it, so
-only the first move waits for a frame, and each later move adds its four register cycles, 20.47 us
-and 16 cycles (20.61 us) at most. A status pulse shorter than the synchronizer's sampling can be missed, so the span status
+only one move waits for a frame. It is the first, or, where the first egress enters forward at once
+and opens a frame before the second failure's hold reaches it, the move out of forward. Each other
+move adds its four register cycles, 20.47 us and 16 cycles (20.61 us) at most. A status pulse shorter than the synchronizer's sampling can be missed, so the span status
 inputs must be held as levels.
 
 Clocks, modes and resets
