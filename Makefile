@@ -47,10 +47,10 @@ $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 	time signoff run signoff/$*.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out build/signoff/$*.ci
 
 # Sign-off from the committed files: both levels to GDS, the sign-off command on each with its figures
-# recorded, then the project's own checks on the final layouts and the hand-off views. The partition's
-# sign-off runs while the top is laid out, since the top reads only the partition's own views. Every step
-# runs and the target fails if any did; a level whose verdict is OPEN has only listed misses. Layouts repeat
-# exactly at a fixed thread count, so they are built at this one.
+# recorded, then the project's own checks on the final layouts, the hand-off views and the spare maps. The
+# partition's sign-off runs while the top is laid out, since the top reads only the partition's own views.
+# Every step runs and the target fails if any did; a level whose verdict is OPEN has only listed misses.
+# Layouts repeat exactly at a fixed thread count, so they are built at this one.
 SIGNOFF_THREADS := 8
 SIGNOFF_SPAN_JOBS ?= 6
 
@@ -78,6 +78,7 @@ signoff: signoff-layout-rpr_span
 	$(MAKE) bond-list-check bond-list-selftest || status=1; \
 	$(MAKE) tester-files tester-files-selftest || status=1; \
 	$(MAKE) handoff handoff-selftest || status=1; \
+	$(MAKE) spare-map-rpr_span spare-map-polydeuces spare-map-selftest gds-base-compare-selftest || status=1; \
 	exit $$status
 
 # The release bars on the layouts that make signoff built, each level in its own folder, side by side with

@@ -2,28 +2,32 @@
 # a tie-low cell and every output open, so that a change cuts an input from its tie net and joins it and
 # the output to the logic in metal alone.
 
-proc spare_core_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isFiller] || [$inst getPlacementStatus] eq "NONE"} continue
-    if {[string match spare_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Points every 10 um along every row, so that a cell that a later repair or the clock tree puts down anywhere
+# in the rows has a group within reach too.
+proc spare_row_points {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {10 * $dbu}]
+  set points {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      lappend points [list $x [$box yMin]]
+    }
   }
-  return $cells
+  return $points
 }
 
-# Returns the group centres in database units. The cells are counted in square bins of bin_um, and the
-# sites are chosen greedily: each next one at the bin whose reach covers the most cells not yet covered,
-# until every bin is covered. A site stands at the mean of its bin's cells, so it lies among them.
+# Returns the group centres in database units. The row points are counted in square bins of bin_um, and
+# the sites are chosen greedily: each next one at the bin whose reach covers the most points not yet
+# covered, until every bin is covered, and then the sites that others make redundant are dropped. A site
+# stands at the mean of its bin's points, so it lies in the rows.
 proc spare_group_sites {bin_um reach_um} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set bin [expr {round($bin_um * $dbu)}]
   set counts {}
   set sums {}
-  foreach cell [spare_core_cells] {
-    lassign $cell x y
+  foreach point [spare_row_points] {
+    lassign $point x y
     set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
     dict incr counts $key
     if {[dict exists $sums $key]} {
@@ -59,7 +63,7 @@ proc spare_group_sites {bin_um reach_um} {
   }
 
   set covered {}
-  set sites {}
+  set chosen {}
   set left [llength $keys]
   while {$left > 0} {
     set best ""
@@ -70,17 +74,41 @@ proc spare_group_sites {bin_um reach_um} {
         set best_gain [dict get $gain $key]
       }
     }
-    lassign [dict get $sums $best] sx sy
-    set count [dict get $counts $best]
-    lappend sites [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    lappend chosen $best
     foreach key [dict get $near $best] {
-      if {[dict exists $covered $key]} continue
-      dict set covered $key 1
+      dict incr covered $key
+      if {[dict get $covered $key] > 1} continue
       incr left -1
       foreach other [dict get $near $key] {
         dict incr gain $other [expr {-[dict get $counts $key]}]
       }
     }
+  }
+
+  # A site whose every bin another site also covers is dropped, the latest chosen first.
+  set kept {}
+  foreach site [lreverse $chosen] {
+    set needed 0
+    foreach key [dict get $near $site] {
+      if {[dict get $covered $key] < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {$needed} {
+      lappend kept $site
+    } else {
+      foreach key [dict get $near $site] {
+        dict incr covered $key -1
+      }
+    }
+  }
+
+  set sites {}
+  foreach key [lreverse $kept] {
+    lassign [dict get $sums $key] sx sy
+    set count [dict get $counts $key]
+    lappend sites [list [expr {$sx / $count}] [expr {$sy / $count}]]
   }
   return $sites
 }

@@ -92,8 +92,8 @@ set first_stage_pattern {*.meta*}
 
 # spare groups
 # Every standard cell must have a group within 200 um on the routed layout. Sites are chosen on bins of
-# 20 um, so a cell and its group's site may each lie up to 14 um from their bins' centres, and the reach
-# between bins is 170 um.
+# 20 um of the rows, so a point and its group's site may each lie up to 14 um from their bins' centres,
+# and the reach between bins is 170 um.
 set spare_masters {
   inv   sg13g2_inv_1   {A}
   inv   sg13g2_inv_1   {A}
