@@ -79,6 +79,7 @@ signoff: signoff-layout-rpr_span
 	$(MAKE) tester-files tester-files-selftest || status=1; \
 	$(MAKE) handoff handoff-selftest || status=1; \
 	$(MAKE) spare-map-rpr_span spare-map-polydeuces spare-map-selftest gds-base-compare-selftest || status=1; \
+	$(MAKE) revision-cells revision-cells-selftest || status=1; \
 	exit $$status
 
 # The release bars on the layouts that make signoff built, each level in its own folder, side by side with

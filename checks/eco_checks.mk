@@ -96,3 +96,26 @@ gds-base-compare-selftest:
 	$(GDS_BAD) places-in-box --log $(ECO_BAD)/metal2.log --box $(ECO_BAD)/metal2.gds.box Metal2
 	rm -f $(ECO_BAD)/same.gds $(ECO_BAD)/moved.gds $(ECO_BAD)/metal2.gds
 	@echo "the base-layer comparison passed the copy and the Metal2 change and failed on the moved cell, as it must"
+
+# The top's revision cells: all sixteen placed, one tie of each bit driving its net, and the byte that they
+# give equal to the RTL's. The negative test takes one cell out and asks for a byte one bit off.
+REVISION_RTL := rtl/reg_file.sv
+revision_nibble = $(shell sed -n "s/.*$(1)_REVISION = 4'h\([0-9a-fA-F]\);.*/\1/p" $(REVISION_RTL))
+REVISION_VALUE = 0x$(call revision_nibble,BASE)$(call revision_nibble,METAL)
+REVISION_DEF ?= build/polydeuces/7_finish.def
+
+.PHONY: revision-cells revision-cells-selftest
+revision-cells:
+	$(call eco_need,$(REVISION_DEF))
+	$(ECO_PYTHON) checks/revision_cells.py $(REVISION_DEF) --value $(REVISION_VALUE)
+
+revision-cells-selftest:
+	$(call eco_need,$(REVISION_DEF))
+	mkdir -p $(ECO_BAD)
+	grep -v '^ *- u_regs\.u_revision\.g_bit\\\[3\\\]\.u_high ' $(REVISION_DEF) > $(ECO_BAD)/revision_missing.def
+	$(call eco_must_fail,$(ECO_BAD)/revision_missing.log,$(ECO_PYTHON) checks/revision_cells.py \
+	  $(ECO_BAD)/revision_missing.def --value $(REVISION_VALUE),REVISION FAIL 1 revision cells missing: bit 3 high)
+	$(call eco_must_fail,$(ECO_BAD)/revision_value.log,$(ECO_PYTHON) checks/revision_cells.py \
+	  $(REVISION_DEF) --value $$(printf '0x%02x' $$(( $(REVISION_VALUE) ^ 1 ))),REVISION FAIL the layout gives)
+	rm -f $(ECO_BAD)/revision_missing.def
+	@echo "the revision check failed on a missing cell and on a wrong byte, as it must"

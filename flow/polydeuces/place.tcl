@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] .. common trees.tcl]
 source [file join [file dirname [info script]] .. common top_regions.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
 
+# The design repair joins tie cells of equal value, which would take the revision's unused ties, so they
+# are kept from it first.
+puts "revision: [keep_revision_cells u_regs.u_revision.*] tie cells kept"
+
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
 
@@ -55,10 +59,9 @@ repair_timing -setup
 puts "regions: [join_region_feeders] cells joined"
 
 # Spare groups after the scan chains, so that no chain takes a spare flop, and after the repairs, so
-# that their buffers have spares within reach too. The revision's ties are kept from later repairs.
+# that their buffers have spares within reach too.
 set spare_sites [spare_group_sites $spare_bin $spare_reach]
 puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
-puts "revision: [keep_revision_cells u_regs.u_revision.*] tie cells kept"
 detailed_placement
 global_connect
 estimate_parasitics -placement
