@@ -155,6 +155,57 @@ Each chain shifts through its partition segment first and then through the top's
 are those of the routed netlist, with 8 lockup latches. No test pattern set has been
 generated yet, so no pattern count or fault coverage is given.
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells, and the ID register's revision byte comes from tie cells, so that a logic
+fix or a new revision after the masks are made changes only metal and via layers.
+
+Each spare group holds two ``sg13g2_inv_1``, one ``sg13g2_buf_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_a21o_1`` (AND-OR), ``sg13g2_mux2_1`` and ``sg13g2_dfrbp_1``, and two
+``sg13g2_tielo`` cells that hold every spare input low. The outputs are open. Instances are named
+``spare_g<N>_<kind>_<k>`` with the kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``andor``, ``mux2``,
+``flop`` and ``tie``, and the tie nets ``spare_g<N>_low_<k>``. The flow places the groups after scan
+stitching and the placement repairs, where the standard cells are, so that every cell of the level has a
+group within 200 um of it on the routed layout. The gates and tie nets are marked dont_touch, so the
+repairs leave them alone, and no spare is on a scan chain. ``make spare-map-<level>`` measures the
+distances on the final DEF and draws the spare map (``runs/rpr_span_spares.png``,
+``runs/polydeuces_spares.png``).
+
+The spare flop's clock pin is a leaf of the ``core_clk`` tree from the start, so a change needs no clock
+wire and the tree keeps its balance. Its reset is on the tie net, which holds it in reset with Q at 0. A
+change that uses it cuts ``RESET_B`` from the tie and joins it to the reset net of a register of the same
+domain nearby, and joins D and Q to the logic. A flop for another clock domain needs its clock pin moved to
+a leaf net of that domain's tree, which adds one clock pin to that leaf.
+
+The revision byte of ID (bits [7:0]) comes from eight pairs of ``sg13g2_tiehi`` and ``sg13g2_tielo``
+(``u_regs.u_revision.g_bit[<bit>].u_high`` and ``.u_low``), each bit's net joined to the cell of its value.
+Bits [7:4] are the all-layer revision and bits [3:0] the metal revision. Release 1.2 reads 0x20. A metal
+change steps the metal revision by joining the changed bits' nets to the other cell of their pairs, and a
+new set of all layers steps the all-layer revision and starts the metal revision at 0.
+
+``make eco-<level> ECO_CHANGE_<level>=FILE`` applies a change to the level's routed database. On its first
+run it keeps the final database and GDS as the base in ``build/eco/<level>/``. It locks every cell, maps
+each new gate onto the nearest free spare of its kind, destroys the wires of every net it touched and routes
+them again, and stops on a router marker, a wiring fault, an antenna violation (a diode would be a new cell)
+or a cell that moved. It then writes the final database, DEF, netlist and GDS at the level's usual paths,
+and at the partition the abstract and timing views. ``make eco-compare-<level>`` compares the new GDS with
+the base on every base layer (the kit's front-end layers through contacts and every other layer below the
+metal stack), and passes only if they are equal. The change file sets ``change`` to a list of steps:
+
+============================================ ================================================================
+Step                                         Effect
+============================================ ================================================================
+``gate NAME KIND {PIN SOURCE ...} ?INST?``   A new gate on the nearest free spare of KIND to the existing pins
+                                             it joins, renamed INST if given (a register takes the name that
+                                             synthesis gives it, so that the equivalence checks pair it).
+``move INST PIN SOURCE``                     An existing pin joins another net.
+``driver SOURCE INST PIN``                   INST/PIN takes over the driving of SOURCE's net (a revision bit).
+============================================ ================================================================
+
+A SOURCE is ``{pin INST/PIN}`` (the net on an existing pin), ``{gate NAME/PIN}`` (a new gate's pin) or
+``{net NAME}``. The run records in ``runs/eco_trial.rst`` show one such change at each level.
+
 Hand-off views
 --------------
 
