@@ -112,6 +112,39 @@ equiv-%: build/%/synth.v
 	$(call eq_proof,build/$*,equivalence of $* failed)
 	touch build/$*/eq/pass
 
+# The CRC and HEC registers of the receive unit are where sign-off's rtl check falls back on random cycles.
+# The negative test inverts the next state of one of them in a copy of the partition's netlist, and the
+# proof must find the difference (exit 1), not merely end without an answer.
+EQ_FLIPPED := build/rpr_span/eq_flipped
+EQ_FLIPPED_REGISTER := u_rx\.fcs_crc\[1\]
+.PHONY: equiv-selftest flipped-proof
+equiv-selftest:
+	$(MAKE) equiv-rpr_span EQ_NETLIST=synth.v EQ_REMOVE_PORTS=
+	rm -rf $(EQ_FLIPPED) && mkdir -p $(EQ_FLIPPED)/eq
+	cp -r build/rpr_span/eq/ref.v build/rpr_span/eq/ref.v.boxes build/rpr_span/eq/hints $(EQ_FLIPPED)/eq/
+	next=$$(sed -n -E '/^\s*sg13g2_\S+ \\$(EQ_FLIPPED_REGISTER)\$$/,/\);/ s/^\s*\.D\(([^)]*)\),?$$/\1/p' build/rpr_span/synth.v); \
+	test -n "$$next" || { echo "no data pin found on $(EQ_FLIPPED_REGISTER)"; exit 1; }; \
+	sed -E -e '/^\s*sg13g2_\S+ \\$(EQ_FLIPPED_REGISTER)\$$/,/\);/ s/\.D\([^)]*\)/.D(flipped_next)/' \
+	  -e '0,/^(\s*)wire /s//\1wire flipped_next;\n&/' \
+	  -e "s/^endmodule/  sg13g2_inv_1 flipped_inv (.A($$next), .Y(flipped_next));\nendmodule/" \
+	  build/rpr_span/synth.v > $(EQ_FLIPPED)/eq/netlist.v
+	test $$(diff build/rpr_span/synth.v $(EQ_FLIPPED)/eq/netlist.v | grep -c '^>') -eq 3
+	if $(MAKE) flipped-proof; then echo "the proof passed a partition with an inverted CRC register"; exit 1; fi
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_FLIPPED)/eq/eqcheck.out
+	grep -q 'suspect: $(EQ_FLIPPED_REGISTER)' $(EQ_FLIPPED)/eq/eqcheck.out
+	echo "equiv-selftest: the inverted CRC register is found"
+
+flipped-proof: EQ_JOB_TOP = rpr_span
+flipped-proof: EQ_JOB_LIBS = '$(STDCELL_SLOW_LIB)', '$(IO_SLOW_LIB)', '$(SRAM_SLOW_LIB)'
+flipped-proof: EQ_JOB_CLOCKS = $(EQ_CLOCKS_rpr_span)
+flipped-proof: EQ_JOB_GATES = as_enables
+flipped-proof: EQ_JOB_RESET = $(EQ_RESET_rpr_span)
+flipped-proof: EQ_JOB_HELD = scan_en: 0
+flipped-proof: EQ_JOB_EXTRA = $(EQ_EXTRA_rpr_span)
+flipped-proof: EQ_JOB_WALL_S = 600
+flipped-proof:
+	$(call eq_proof,$(EQ_FLIPPED),the flipped partition is not proved)
+
 # The chip's placed netlist with the partition's placed netlist in both instances, against the whole RTL
 # with scan_en and test_mode held at 0: this proves that the scan chains leave every functional path as it
 # was. The checker would take the signal pads for boxes, which the held pins could not pass, so they are
