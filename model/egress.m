@@ -11,6 +11,7 @@ const
   CUT_IN_FORWARD : false;
   EARLY_STATE_CHANGE : false;
   UNORDERED_REQUESTS : false;
+  HOLD_MISSES_STARTS : false;
 
 type
   side_t : 0..1;
@@ -93,6 +94,15 @@ end;
 function head_ready(q : queue_t) : boolean;
 begin
   return q.used > 1 | (q.used = 1 & q.last_complete);
+end;
+
+-- The controller holds an egress only while a move of the other egress is outstanding. The egress
+-- masks the hold while its own request differs from its state, and the hold has no effect inside a
+-- frame.
+function may_hold(x : side_t) : boolean;
+begin
+  return egress[other(x)].request != egress[other(x)].state & egress[x].request = egress[x].state
+         & egress[x].source = IDLE;
 end;
 
 function routes_to_wrap(x : side_t) : boolean;
@@ -318,12 +328,17 @@ ruleset x : side_t; value : wrap_t do
   end;
 endruleset;
 
-ruleset hold0 : boolean; hold1 : boolean do
+-- The hold is chosen afresh at every edge, so it may arrive and leave at any point of the other
+-- egress's move. The edges after the move until this egress's own request arrives, in which the
+-- controller still holds it, are left out. The model has no wrap grant, so here a held egress only
+-- starts no frame of its own.
+ruleset hold0 : boolean; hold1 : boolean; held0 : boolean; held1 : boolean do
   rule "core clock edge"
     (!hold0 | (transit[0].active & transit[0].next = 2 & !transit[0].gap_used))
     & (!hold1 | (transit[1].active & transit[1].next = 2 & !transit[1].gap_used))
     & (egress[0].count = 0 | egress[0].drain_wait < DRAIN_GAP)
     & (egress[1].count = 0 | egress[1].drain_wait < DRAIN_GAP)
+    & (!held0 | may_hold(0)) & (!held1 | may_hold(1))
   ==>
   var
     arrive : array [side_t] of word_t;
@@ -337,8 +352,13 @@ ruleset hold0 : boolean; hold1 : boolean do
     hold : boolean;
     started : boolean;
     frame : frame_t;
+    held : array [side_t] of boolean;
+    decided_before : array [side_t] of array [flow_t] of budget_t;
   begin
     moved := false;
+    held[0] := held0;
+    held[1] := held1;
+    decided_before := decided;
 
     -- transit words at the egress input register
     for r : side_t do
@@ -407,7 +427,8 @@ ruleset hold0 : boolean; hold1 : boolean do
         endif;
         started := false;
 
-        if free & arrive[x].valid & arrive[x].index = 1 & arrive[x].frame.flow = CLASS_A
+        if free & (!held[x] | HOLD_MISSES_STARTS)
+           & arrive[x].valid & arrive[x].index = 1 & arrive[x].frame.flow = CLASS_A
            & queue[x][QUEUE_PTQ].used = 0 & (egress[x].state != FORWARD | CUT_IN_FORWARD) then
           decide(arrive[x].frame);
           transit[x].route := CUT;
@@ -453,7 +474,7 @@ ruleset hold0 : boolean; hold1 : boolean do
         endif;
 
         for q : queue_name_t do
-          if !started & free & head_ready(queue[x][q]) then
+          if !started & free & (!held[x] | HOLD_MISSES_STARTS) & head_ready(queue[x][q]) then
             frame := queue[x][q].entry[0];
             if egress[x].state = DROP | (egress[x].state = FORWARD & !frame.eligible) then
               decide(frame);
@@ -561,6 +582,13 @@ ruleset hold0 : boolean; hold1 : boolean do
         endif;
       elsif transit[r].active then
         transit[r].gap_used := true;
+      endif;
+    endfor;
+
+    -- a held egress takes no frame of its own ringlet from its scheduler
+    for r : side_t do
+      if held[r] & decided[r] != decided_before[r] then
+        error "held egress starts a frame of its own";
       endif;
     endfor;
 

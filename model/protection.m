@@ -4,10 +4,15 @@ const
   UNORDERED : false;
   -- set by the make fragment to show that the checks catch egresses that start frames while a move waits
   NO_MOVE_HOLD : false;
+  -- set by the make fragment to show that the checks catch a hold registered after the first request
+  HOLD_AFTER_REQUEST : false;
 
 type
   side_t : 0..1;
   wrap_t : enum { OFF, FORWARD, DROP };
+  targets_t : array [side_t] of wrap_t;
+  -- registers that the latest target has passed on its way to the egress's hold
+  stage_t : 0..2;
 
   message_t : record
     valid : boolean;
@@ -22,6 +27,10 @@ var
   in_frame : array [side_t] of boolean;
   controller_request : array [side_t] of wrap_t;
   request : array [side_t] of message_t;
+  controller_hold : array [side_t] of boolean;
+  egress_request : array [side_t] of wrap_t;
+  egress_hold : array [side_t] of boolean;
+  hold_stage : array [side_t] of stage_t;
   acknowledge : array [side_t] of message_t;
   pending : boolean;
   pending_side : side_t;
@@ -90,15 +99,51 @@ begin
   return enters_forward(x);
 end;
 
--- the controller's hold output: a move for this egress waits for its request
+-- next value of the controller's hold register: a move for this egress waits for its request
 function hold(x : side_t) : boolean;
 begin
   return target(x) != controller_request[x];
 end;
 
-procedure environment_change();
+-- the egress masks its hold while its own request differs from its state
+function held(x : side_t) : boolean;
+begin
+  return egress_hold[x] & egress_request[x] = wrap_state[x];
+end;
+
+function targets() : targets_t;
+var result : targets_t;
+begin
+  for x : side_t do
+    result[x] := target(x);
+  endfor;
+  return result;
+end;
+
+procedure environment_change(before : targets_t);
 begin
   moves := 0;
+  for x : side_t do
+    if target(x) != before[x] then
+      hold_stage[x] := 0;
+    endif;
+  endfor;
+end;
+
+procedure controller_hold_edge();
+begin
+  for x : side_t do
+    controller_hold[x] := hold(x);
+  endfor;
+end;
+
+procedure advance_stage(from : stage_t);
+begin
+  for x : side_t do
+    if hold_stage[x] = from then
+      hold_stage[x] := from + 1;
+    endif;
+  endfor;
 end;
 
 startstate "both spans up"
@@ -112,6 +157,10 @@ begin
     controller_request[x] := OFF;
     request[x].valid := false;
     undefine request[x].value;
+    controller_hold[x] := false;
+    egress_request[x] := OFF;
+    egress_hold[x] := false;
+    hold_stage[x] := 2;
     acknowledge[x].valid := false;
     undefine acknowledge[x].value;
   endfor;
@@ -135,17 +184,21 @@ ruleset x : side_t do
   rule "synchronized status follows"
     span_seen[x] != span_fail[x]
   ==>
+  var before : targets_t;
   begin
+    before := targets();
     span_seen[x] := span_fail[x];
-    environment_change();
+    environment_change(before);
   end;
 
   rule "host writes steer bit"
     true
   ==>
+  var before : targets_t;
   begin
+    before := targets();
     steer[x] := !steer[x];
-    environment_change();
+    environment_change(before);
   end;
 
   -- controller
@@ -157,6 +210,10 @@ ruleset x : side_t do
       error "controller does not settle while its inputs hold";
     endif;
     moves := moves + 1;
+    if !HOLD_AFTER_REQUEST then
+      controller_hold_edge();
+    endif;
+    advance_stage(0);
     pending := true;
     pending_side := x;
     pending_value := target(x);
@@ -180,13 +237,13 @@ ruleset x : side_t do
   end;
 
   -- An egress at a frame boundary takes a request that has arrived before it starts a frame. A frame
-  -- that it starts while its own move waits for the other egress's move began after the controller saw
-  -- the change, and the move would then take the other egress's frame and this one, two frames.
+  -- that it starts once the change has reached its registers, while its own move waits for the other
+  -- egress's move, would make the move take the other egress's frame and this one, two frames.
   rule "egress starts a frame"
-    !in_frame[x] & !request[x].valid & (NO_MOVE_HOLD | !hold(x))
+    !in_frame[x] & egress_request[x] = wrap_state[x] & (NO_MOVE_HOLD | !held(x))
   ==>
   begin
-    if wrap_state[x] != target(x) & pending & pending_side != x then
+    if hold_stage[x] = 2 & wrap_state[x] != target(x) & pending & pending_side != x then
       error "a move waits for a frame begun after the change was seen";
     endif;
     in_frame[x] := true;
@@ -201,13 +258,10 @@ ruleset x : side_t do
 
   -- egress takes the request at one of its frame boundaries
   rule "egress frame boundary"
-    request[x].valid & !in_frame[x]
+    egress_request[x] != wrap_state[x] & !in_frame[x]
   ==>
   begin
-    if request[x].value = wrap_state[x] then
-      error "request for the state the egress is in";
-    endif;
-    if request[x].value = FORWARD & wrap_state[other(x)] != OFF then
+    if egress_request[x] = FORWARD & wrap_state[other(x)] != OFF then
       error "forward requested while the other egress is not off";
     endif;
     if wrap_state[x] = OFF & wrap_state[other(x)] = FORWARD then
@@ -216,14 +270,38 @@ ruleset x : side_t do
     if acknowledge[x].valid then
       error "acknowledgement overrun";
     endif;
-    wrap_state[x] := request[x].value;
+    wrap_state[x] := egress_request[x];
     acknowledge[x].valid := true;
-    acknowledge[x].value := request[x].value;
-    request[x].valid := false;
-    undefine request[x].value;
+    acknowledge[x].value := egress_request[x];
   end;
 
 endruleset;
+
+-- Both egresses register the controller's requests and holds at the same edge. The controller
+-- registers a hold with the request of the egress that moves first, so the hold of an egress whose
+-- move waits arrives no later than that request.
+rule "egress registers follow the controller"
+  exists x : side_t do
+    request[x].valid | egress_hold[x] != controller_hold[x] | controller_hold[x] != hold(x)
+    | hold_stage[x] != 2
+  endexists
+==>
+begin
+  for x : side_t do
+    if request[x].valid then
+      if request[x].value = wrap_state[x] then
+        error "request for the state the egress is in";
+      endif;
+      egress_request[x] := request[x].value;
+      request[x].valid := false;
+      undefine request[x].value;
+    endif;
+    egress_hold[x] := controller_hold[x];
+  endfor;
+  advance_stage(1);
+  controller_hold_edge();
+  advance_stage(0);
+end;
 
 invariant "never two forwarding egresses"
   !(wrap_state[0] = FORWARD & wrap_state[1] = FORWARD);
@@ -234,7 +312,13 @@ invariant "a forwarding egress feeds an egress that is off"
   endforall;
 
 invariant "one request outstanding"
-  !(request[0].valid & request[1].valid) & !(acknowledge[0].valid & acknowledge[1].valid);
+  !(request[0].valid & request[1].valid) & !(acknowledge[0].valid & acknowledge[1].valid)
+  & !(egress_request[0] != wrap_state[0] & egress_request[1] != wrap_state[1]);
+
+invariant "an egress whose move waits behind the other egress is held"
+  forall x : side_t do
+    hold_stage[x] = 2 & wrap_state[x] != target(x) & pending & pending_side != x -> held(x)
+  endforall;
 
 liveness "wrap states reach their targets"
   settled();
