@@ -408,3 +408,51 @@ FC-7   The routed partition meets setup with +0.257 ns at the slow corner, so th
 FC-8   The end sweeps aim by the receive clock's phase and reach every cycle, and the judge fails on a
        cycle that was not reached.
 ====== ==========================================================================================
+
+Hand-off review of release 1.1
+------------------------------
+
+Release 1.1 was read as a receiving team would read it before its masks are made: the layouts, the flow
+and the run records. The findings below were acted on in release 1.2. The RTL stayed frozen apart from
+the revision cells of HR-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - HR-1
+     - Neither level has spare cells, and the ID register's revision byte (0x01) is a constant that
+       synthesis folds into the read logic. After tape-out no logic fix and no revision change could be
+       made in metal alone.
+     - serious
+     - The revision byte comes from a tie-high and a tie-low cell for each bit, the bit's net joined to
+       the cell of its value (``revision_cells``), split into an all-layer revision [7:4] and a metal
+       revision [3:0]; release 1.2 reads 0x20. Spare groups (two inverters, a buffer, NAND2, NOR2,
+       AND-OR, MUX2 and a resettable flop on tie cells) are placed at both levels so that every
+       standard cell has one within 200 um. A metal-only ECO stage maps a change onto them.
+     - ``make revision-cells``, ``make spare-map-<level>`` and their negative tests; the ECO trial
+       (``runs/eco_trial.rst``)
+   * - HR-2
+     - The kit's extra DRC rules have never given a verdict on the top's GDS. Sign-off leaves them out
+       above 10,000 cells and ``make drc-extra`` ran them on one process for hours without an end.
+     - serious
+     - The deck is split into parts that each keep only the layers their rules need, and the parts
+       run side by side. The listing shows every rule of the deck in exactly one part.
+     - ``make drc-extra`` and its negative test (``runs/release_1_2.rst``)
+   * - HR-3
+     - Sign-off's equivalence passes, but at the top 16 of 22,492 compare points
+       (``u_client_add.hec``) and at the partition 37 of 8,399 (``u_rx.fcs_crc``) rest on 20,000
+       random cycles, and the README does not say which proof covers them.
+     - minor
+     - Stated in the README with the project's own proofs that cover them.
+     - ``make equiv-rpr_span``, ``make equiv-polydeuces``
+   * - HR-4
+     - Review findings FC-2 and FC-4 are still open.
+     - minor
+     - The three-move case is a case of ``+test=wrap``; the egress and wrap link models get the hold.
+     - the FC-2 and FC-4 rows above

@@ -287,7 +287,8 @@ Netlist and each SDC         the timer, with the slow Liberty of the cells,  the
                              SRAM, pads and partition                        defines a clock
 Netlist and the SPEF files   the timer, with the same Liberty                each file reads, and every driver is
                                                                              annotated but those of the chip's port
-                                                                             nets
+                                                                             nets and outputs that drive nothing
+                                                                             (spares, unused revision ties)
 Netlist with supplies        the router, with the cells' LEF and Liberty     the netlist links, and every supply pin
                                                                              is on a net
 ============================ =============================================== ==========================================
