@@ -397,8 +397,20 @@ FC-2   Closed. ``+test=wrap`` holds the three-move case. The east pin is aimed b
 FC-3   ``+test=wrap`` fails a second failure or a recovery above one maximum frame and 8 cycles, and
        holds the carrier, discarding and two recovery cases. The two recovery cases fail on the frozen
        RTL (38,508 ns) and pass on the new one.
-FC-4   Not done. The egress and wrap link models still have no hold, so its effect on parking,
-       take-over and the grant pipeline rests on the reasoning above and on simulation.
+FC-4   Closed. Each egress of the egress and wrap link models has a hold input, which may be
+       asserted at any edge while the other egress's move is outstanding and is masked while the
+       egress's own request register differs from its state. A held egress starts no cut-through or
+       queued frame and, in the wrap link model, gives no grant at its frame boundary. Both models
+       fail a frame that a held egress takes from its scheduler, and the wrap link model fails such a
+       grant. The edges after the move in which the controller still holds the egress, until its own
+       request arrives, are left out, because with them the egress model grew about threefold. The
+       message model registers the hold twice and with the first request, and fails an egress whose
+       move waits behind the other's and is not held once the change has passed both registers.
+       ``make model`` ends all fourteen runs as expected in 9 min 48 s on 3 threads. The egress model
+       finds no error in 15,441,372 states, the wrap link model in 20,614,074 and the message model in
+       454,912. Ignoring the hold, granting while held and registering the hold after the first
+       request are each reported, and the run without the hold still reports a frame begun after the
+       change was seen.
 FC-5   Stated in Protection and in the integration notes' known behaviour. ``+test=flap`` lets a frame
        in flight leave on either port while the pins flap, since a frame held through the moves leaves
        under the new state.
