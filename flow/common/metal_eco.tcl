@@ -213,3 +213,38 @@ proc placement_signature {} {
   }
   return [lsort -integer -index 0 $rows]
 }
+
+# The stage: the change applied with every cell held in place, the touched nets routed again, and the
+# database and DEF written as name. A diode would be a new cell, so an antenna violation stops it.
+proc run_metal_change {change out name} {
+  set placement_before [placement_signature]
+  puts "eco: [lock_all_cells] cells locked"
+  global_route -start_incremental
+  set touched [apply_metal_change $change]
+  foreach net_name $touched {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
+
+  detailed_route -check_only -output_drc $out/eco.drc.rpt
+  set report [open $out/eco.drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+  set wiring [check_wiring]
+  set antennas [check_antennas -report_file $out/eco.antenna.rpt]
+  puts "eco: router markers $markers, wiring faults $wiring, antenna violations $antennas"
+  if {$markers ne "0" || $wiring ne "0" || $antennas ne "0"} {
+    flow_fail "eco: $markers router markers, $wiring wiring faults, $antennas antenna violations"
+  }
+  if {[placement_signature] ne $placement_before} {
+    flow_fail "eco: a cell was added, moved or removed"
+  }
+
+  write_db $out/$name.odb
+  write_def $out/$name.def
+}
