@@ -1,28 +1,55 @@
 # The kit's extra rules (its maximal deck) on the top's final GDS. Sign-off leaves them out at the top, where
-# a release run skips them above 10,000 cells, so they run here on their own, single-process and for hours.
+# a release run skips them above 10,000 cells. In one process they take many hours, so the deck is split by
+# rule into part decks that run side by side on one core each. The parts are balanced by the rule and layer
+# times of an earlier run of the top (EXTRA_DRC_COSTS, which that run's costs.txt can replace).
 EXTRA_DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
-EXTRA_DRC_OUT := build/checks/drc_extra
-EXTRA_DRC_THREADS ?= 2
+EXTRA_DRC_OUT ?= build/checks/drc_extra
+EXTRA_DRC_GDS ?= build/polydeuces/7_finish.gds
+EXTRA_DRC_TOP ?= polydeuces
+EXTRA_DRC_PARTS ?= 8
+EXTRA_DRC_JOBS ?= 8
+EXTRA_DRC_MEMORY ?= 22
+EXTRA_DRC_COSTS ?= checks/drc_extra_costs.txt
 
-# Runs the deck. Arguments: GDS, top cell, report stem.
+# splits the deck and runs the parts (GDS, top cell, output folder)
 define extra_drc
-	mkdir -p $(dir $(3))
-	klayout -b -r $(EXTRA_DRC_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)).lyrdb \
-	  -rd log=$(abspath $(3)).klog -rd threads=$(EXTRA_DRC_THREADS) -rd run_mode=deep > $(3).log 2>&1 \
-	  || { tail -5 $(3).log; echo "DRC EXTRA FAIL $(2): the deck did not finish"; exit 1; }
+	python3 checks/drc_extra_split.py --deck $(EXTRA_DRC_DECK) --parts $(EXTRA_DRC_PARTS) \
+	  --costs $(EXTRA_DRC_COSTS) --out $(3)/decks
+	python3 checks/drc_extra_run.py --deck $(EXTRA_DRC_DECK) --parts $(3)/decks --gds $(1) --top $(2) \
+	  --jobs $(EXTRA_DRC_JOBS) --memory $(EXTRA_DRC_MEMORY) --out $(3)
 endef
 
 .PHONY: drc-extra drc-extra-selftest
 
-drc-extra: build/polydeuces/7_finish.gds
-	$(call extra_drc,build/polydeuces/7_finish.gds,polydeuces,$(EXTRA_DRC_OUT)/polydeuces)
-	python3 checks/drc_markers.py $(EXTRA_DRC_OUT)/polydeuces.lyrdb
+drc-extra: $(EXTRA_DRC_GDS)
+	$(call extra_drc,$(EXTRA_DRC_GDS),$(EXTRA_DRC_TOP),$(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP))
+	python3 checks/drc_markers.py $(EXTRA_DRC_OUT)/$(EXTRA_DRC_TOP)/part*/report.lyrdb
 
-# A Metal1 slit of 1 um, against the minimum of 2.8 um, must give a marker.
+# A Metal1 slit of 1 um, against the minimum of 2.8 um, must give a marker through the split deck. A part
+# deck that lacks a layer, a missing part and a rule in two parts must each fail the run.
 drc-extra-selftest:
 	mkdir -p $(EXTRA_DRC_OUT)
 	python3 checks/drc_extra_bad.py $(EXTRA_DRC_OUT)/bad.gds
 	$(call extra_drc,$(EXTRA_DRC_OUT)/bad.gds,slit_too_narrow,$(EXTRA_DRC_OUT)/bad)
-	! python3 checks/drc_markers.py $(EXTRA_DRC_OUT)/bad.lyrdb
-	grep -q '^Slt.a.M1 *1$$' <(python3 checks/drc_markers.py $(EXTRA_DRC_OUT)/bad.lyrdb)
-	echo "the extra rules found the narrow slit, as they must"
+	! python3 checks/drc_markers.py $(EXTRA_DRC_OUT)/bad/part*/report.lyrdb
+	grep -q '^Slt.a.M1 *1$$' <(python3 checks/drc_markers.py $(EXTRA_DRC_OUT)/bad/part*/report.lyrdb)
+	echo "the split deck found the narrow slit, as it must"
+
+	rm -rf $(EXTRA_DRC_OUT)/broken
+	cp -r $(EXTRA_DRC_OUT)/bad/decks $(EXTRA_DRC_OUT)/broken
+	sed -i '0,/^[A-Za-z_][A-Za-z0-9_]* = source\./{//d}' $(EXTRA_DRC_OUT)/broken/part1.drc
+	! python3 checks/drc_extra_run.py --deck $(EXTRA_DRC_DECK) --parts $(EXTRA_DRC_OUT)/broken \
+	  --gds $(EXTRA_DRC_OUT)/bad.gds --top slit_too_narrow --jobs $(EXTRA_DRC_JOBS) --memory $(EXTRA_DRC_MEMORY) \
+	  --out $(EXTRA_DRC_OUT)/broken_run \
+	  > $(EXTRA_DRC_OUT)/broken_run.log
+	grep -q '^DRC EXTRA FAIL part1: exit code 1, end line missing' $(EXTRA_DRC_OUT)/broken_run.log
+	echo "a part deck without a layer failed the run, as it must"
+
+	cp $(EXTRA_DRC_OUT)/bad/decks/part2.drc $(EXTRA_DRC_OUT)/broken/part1.drc
+	! python3 checks/drc_extra_run.py --deck $(EXTRA_DRC_DECK) --parts $(EXTRA_DRC_OUT)/broken \
+	  --gds $(EXTRA_DRC_OUT)/bad.gds --top slit_too_narrow --jobs $(EXTRA_DRC_JOBS) --memory $(EXTRA_DRC_MEMORY) \
+	  --out $(EXTRA_DRC_OUT)/broken_run \
+	  > $(EXTRA_DRC_OUT)/broken_run.log
+	grep -q '^DRC EXTRA FAIL listing: .* is in 2 parts' $(EXTRA_DRC_OUT)/broken_run.log
+	grep -q '^DRC EXTRA FAIL listing: .* is in no part' $(EXTRA_DRC_OUT)/broken_run.log
+	echo "a rule in no part and a rule in two parts failed the listing, as they must"
