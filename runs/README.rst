@@ -36,6 +36,9 @@ Record                                         Level       Stage  WNS ns    TNS 
 ``gatesim_trace.rst``                          polydeuces  gates  see file
 ``release_1_1.rst`` (partition)                rpr_span    final  +0.159    0.00     +0.137   see file  251,102   52.7
 ``release_1_1.rst`` (top)                      polydeuces  final  see file  see file see file  587       see file  52.2
+``release_1_2.rst`` (partition)                rpr_span    final  +0.258    0.00     +0.083   see file  254,141   52.7
+``release_1_2.rst`` (top)                      polydeuces  final  +0.840    0.00     +0.079   see file  see file  52.2
+``eco_trial.rst``                              both        eco    see file
 =============================================  ==========  =====  ========  =======  =======  ========  ========  ======
 
 Hold in the two placement repair rows is after the few hold buffers that the setup repair adds. Final
@@ -44,4 +47,5 @@ global route's tracks over the adjusted capacity. The sign-off command's verdict
 are in ``signoff_excerpts.rst``.
 
 The placed layouts are shown in ``rpr_span_place.png`` and ``polydeuces_place.png``, the routed ones in
-``rpr_span_route.png`` and ``polydeuces_route.png``.
+``rpr_span_route.png`` and ``polydeuces_route.png``. The spare maps ``rpr_span_spares.png`` and ``polydeuces_spares.png``
+are drawn by ``make spare-map-<level>`` (``checks/spare_map.py``) from the release layouts.

@@ -3,6 +3,107 @@ Sign-off excerpts
 
 Verdict lines of the sign-off runs named below, copied from their output (notes left out).
 
+Release 1.2
+-----------
+
+Partition, in ``make signoff`` from a clean checkout at commit 128ee80 with ``--record``
+(``build/signoff/rpr_span``)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 7 s
+    PASS  placement    3 of 3 items passed, 17 s
+    PASS  crossings    4 of 4 items passed, 27 s
+    PASS  design       14 of 14 items passed, 27 s
+    PASS  antenna      1 of 1 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 72 s
+    PASS  macros       7 of 7 items passed, 93 s
+    PASS  electrical   28 of 28 items passed, 128 s
+    PASS  parasitics   3 of 3 items passed, 129 s
+    PASS  corners      15 of 15 items passed, 129 s
+    PASS  slack        63 of 63 items passed, 129 s
+    PASS  routing      6 of 6 items passed, 132 s
+    PASS  power        3 of 3 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 160 s
+    PASS  lvs          10 of 10 items passed, 194 s
+    PASS  ir           2 of 2 items passed, 227 s
+    PASS  exceptions   3 of 3 items passed, 231 s
+    PASS  constrained  26 of 26 items passed, 231 s
+    PASS  clocks       15 of 15 items passed, 231 s
+    PASS  sdc          29 of 29 items passed, 232 s
+    PASS  bench        13 of 13 items passed, 248 s
+    PASS  rtl          7 of 7 items passed, 290 s
+    PASS  gatesim      20 of 20 items passed, 403 s
+    PASS  drc          3 of 3 items passed, 452 s
+    PASS  mutants      2 of 2 items passed, 537 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rpr_span: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Top, in the same run (``build/signoff/polydeuces``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  bench        18 of 18 items passed, 33 s
+    PASS  equiv        6 of 6 items passed, 60 s
+    PASS  crossings    12 of 12 items passed, 79 s
+    PASS  coverage     3 of 3 items passed, 115 s
+    PASS  placement    3 of 3 items passed, 136 s
+    PASS  antenna      1 of 1 items passed, 159 s
+    PASS  parasitics   3 of 3 items passed, 212 s
+    PASS  gatesim      20 of 20 items passed, 212 s
+    PASS  electrical   28 of 28 items passed, 219 s
+    PASS  slack        69 of 69 items passed, 222 s
+    PASS  corners      15 of 15 items passed, 225 s
+    PASS  grid         11 of 11 items passed, 248 s
+    PASS  clocks       39 of 39 items passed, 301 s
+    PASS  constrained  26 of 26 items passed, 301 s
+    PASS  exceptions   3 of 3 items passed, 302 s
+    PASS  sdc          34 of 34 items passed, 303 s
+    PASS  power        8 of 8 items passed, 306 s
+    PASS  macros       11 of 11 items passed, 313 s
+    PASS  routing      6 of 6 items passed, 371 s
+    PASS  mutants      2 of 2 items passed, 423 s
+    PASS  ir           2 of 2 items passed, 585 s
+    PASS  rtl          7 of 7 items passed, 621 s
+    PASS  drc          3 of 3 items passed, 1539 s
+    PASS  lvs          25 of 25 items passed, 1555 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS polydeuces: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Flat timing in the same run (``make flat-timing``)::
+
+    FLAT func slow_1p08V_125C setup 0.474 ns hold 0.377 ns
+    FLAT PASS func slow_1p08V_125C
+    FLAT func typ_1p20V_25C setup 2.713 ns hold 0.223 ns
+    FLAT PASS func typ_1p20V_25C
+    FLAT func fast_1p32V_m40C setup 3.210 ns hold 0.083 ns
+    FLAT PASS func fast_1p32V_m40C
+    FLAT shift slow_1p08V_125C setup 10.688 ns hold 0.310 ns
+    FLAT PASS shift slow_1p08V_125C
+    FLAT shift typ_1p20V_25C setup 15.421 ns hold 0.190 ns
+    FLAT PASS shift typ_1p20V_25C
+    FLAT shift fast_1p32V_m40C setup 17.737 ns hold 0.079 ns
+    FLAT PASS shift fast_1p32V_m40C
+    FLAT bist slow_1p08V_125C setup 0.474 ns hold 0.377 ns
+    FLAT PASS bist slow_1p08V_125C
+    FLAT bist typ_1p20V_25C setup 2.713 ns hold 0.223 ns
+    FLAT PASS bist typ_1p20V_25C
+    FLAT bist fast_1p32V_m40C setup 3.210 ns hold 0.083 ns
+    FLAT PASS bist fast_1p32V_m40C
+
 Release 1.1
 -----------
 

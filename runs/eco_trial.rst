@@ -1,0 +1,89 @@
+Metal-only ECO trial on release 1.2
+===================================
+
+The ECO stage was tried once at each level on copies of release 1.2's routed databases (a checkout at
+7e5ebc2, whose layouts are those of the release). The change is not released. It is a small logic change
+at each level that needs a spare gate and the spare flop, and at the top a step of the metal revision:
+
+=========== ==================================================================================================
+Level       Change (``runs/eco_trial/rtl.patch``)
+=========== ==================================================================================================
+rpr_span    ``evt_tx_frame`` leaves a register of its own, and none comes in test mode:
+            ``evt_tx_frame <= evt_tx_frame_egress && !test_mode``
+polydeuces  the east degrade status needs two equal samples and leaves a register:
+            ``status_degrade_east <= pins[2] && pins_last[2]``; the metal revision steps to 1 (ID 0x52505221)
+=========== ==================================================================================================
+
+The patch also steps the benches' expected ID. The change files (``runs/eco_trial/rpr_span.change.tcl``,
+``runs/eco_trial/polydeuces.change.tcl``) give the gates by the names of the routed layout. The run was::
+
+    git apply runs/eco_trial/rtl.patch
+    make eco-rpr_span ECO_CHANGE_rpr_span=runs/eco_trial/rpr_span.change.tcl FLOW_THREADS=4
+    make eco-polydeuces ECO_CHANGE_polydeuces=runs/eco_trial/polydeuces.change.tcl FLOW_THREADS=4
+    make eco-compare-rpr_span eco-compare-polydeuces
+    make equiv-rpr_span EQ_NETLIST=final.v EQ_REMOVE_PORTS=scan_out
+    signoff run signoff/rpr_span.toml; signoff run signoff/polydeuces.toml
+
+Cells used
+----------
+
+=========== ================ =================== ======================================= ========
+Level       New gate         Spare               Joined                                  Distance
+=========== ================ =================== ======================================= ========
+rpr_span    inverter         ``spare_g9_inv_1``  ``test_mode`` (buffered)                138.4 um
+rpr_span    AND              ``spare_g2_andor_0`` egress event register, inverter         140.2 um
+rpr_span    register         ``spare_g2_flop_0`` AND, egress reset; drives the port       132.9 um
+                                                 buffer, renamed ``evt_tx_frame$_DFF_PN0_``
+polydeuces  revision bit 0   ``g_bit[0].u_high`` takes over the bit's net from ``u_low``   0
+polydeuces  AND              ``spare_g43_andor_0`` ``pins[2]``, ``pins_last[2]``           70.9 um
+polydeuces  register         ``spare_g58_flop_0`` AND, protection reset; drives the read  89.3 um
+                                                 mux, renamed ``u_protection.status_degrade_east$_DFF_PN0_``
+=========== ================ =================== ======================================= ========
+
+The AND is the AND-OR cell with its OR input left on the tie. The spare flops were already clocked by
+the core clock tree. Distance is from the spare to the middle of the existing cells it joins.
+
+Layout
+------
+
+Every cell was locked, and the placement after the change equals the placement before it, cell by cell.
+Nine nets were routed again at each level (the new nets, the tie nets the spares left and the nets
+whose loads moved). The router left no marker, the wiring check no fault and the antenna check no
+violation. The stage itself took 16 s at the partition and about 15 s at the top; streaming, the seal
+ring and the fill took most of the top's 13 minutes.
+
+``make eco-compare-<level>`` against the base GDS:
+
+=========== ======================== ============================================================
+Level       Base layers              Metal and via layers (information only)
+=========== ======================== ============================================================
+rpr_span    all 10 present equal     Metal1 equal; Metal2 to Metal5 and Via1 to Via4 differ
+                                     (Metal2 26.0 um2 of XOR)
+polydeuces  all 17 present equal     Metal1 equal; Metal2 223.7, Metal3 3,460.4, Metal4 1,151.4,
+            (Activ and GatPoly fill   Metal5 3,704.2 um2 of XOR, most of it metal fill that follows
+            included)                 the new wires; TopMetal1 and 2 equal
+=========== ======================== ============================================================
+
+Equivalence and simulation
+--------------------------
+
+The partition's ECO netlist against the changed RTL, ``make equiv-rpr_span EQ_NETLIST=final.v
+EQ_REMOVE_PORTS=scan_out``: EQUIVALENT, exit 0. The top's ECO netlist with the same target and
+``scan_en`` and ``test_mode`` held at 0 ended NOT-EQUIVALENT (exit 1) on the ``drop_data`` pads; the
+released top netlist gives the same result with that job, so the target does not serve routed top
+netlists (the pads' test paths), and the top's equivalence rests on sign-off's ``equiv`` and ``rtl``
+below.
+
+Sign-off of the ECO layouts
+---------------------------
+
+Each level was signed off in the scratch checkout with the changed RTL, its synthesized netlist as
+``files.synth`` and the ECO layout as the final one.
+
+rpr_span: 27 checks pass, among them equiv (final against synthesized, register by register), rtl
+(against the changed RTL; 36 of 8,402 compare points on random cycles), gatesim (the bench on the ECO
+netlist from every start, 20 of 20), bench, drc, lvs, antenna, slack (setup +0.224 ns, hold
++0.083 ns) and electrical. ``record`` fails: the scratch checkout compared with release 1.1's record, and
+the changed RTL synthesizes to 8,808 cells against 8,558. Verdict SIGNOFF FAIL on that check alone.
+
+polydeuces: see below.

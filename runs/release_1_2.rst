@@ -1,0 +1,129 @@
+Release 1.2: a base for metal-only changes
+==========================================
+
+Release 1.2 takes release 1.1's design to a base on which a logic fix or a new revision can be made in
+metal alone, and closes the open review findings. The RTL changed only in the revision cells. The
+hand-off review that asked for it is in ``doc/design_review.rst`` (HR-1 to HR-4).
+
+Changes
+-------
+
+- **Revision cells.** The ID register's revision byte comes from a tie-high and a tie-low cell for each
+  bit (``rtl/revision_cells.sv``), the bit's net joined to the cell of its value. Synthesis and the
+  design repair keep all sixteen. The byte is the all-layer revision [7:4] over the metal revision [3:0]
+  and reads 0x20. ``make revision-cells`` checks the routed top. It first failed on a layout in which
+  the design repair had joined four unused tie-low cells into the other bits' nets, because they were
+  kept only after that repair. They are kept before the first placement now.
+- **Spare groups.** Each group holds two inverters, a buffer, NAND2, NOR2, AND-OR, MUX2 and a resettable
+  flop, with two tie-low cells for their inputs. The flow places the groups after scan stitching and the
+  placement repairs. Sites are chosen greedily over points every 10 um along the rows, on 20 um bins,
+  until every point is within 170 um of a group between bin centres. Redundant sites are then dropped.
+  Sites chosen over the placed cells left a clock tree buffer in the top's west column 256 um from a
+  group, because the tree and the later repairs put cells where no cell stood at placement. The spare
+  flop's clock is a leaf of the core clock tree, and its reset is tied, which holds it.
+- **ECO stage.** ``make eco-<level>`` and ``make eco-compare-<level>``, tried once in
+  ``eco_trial.rst``.
+- **Checks.** The spare map, the base-layer GDS comparison and the revision check, each with its negative
+  test, run in ``make signoff``. The hand-off SPEF read-back now allows drivers with no load. The
+  first clean run (below) failed there on the spares' open outputs.
+- **Extra DRC rules.** ``make drc-extra`` splits the kit's maximal deck into eight part decks, each with
+  only the layers its rules need, and runs them side by side.
+- **FC-2 and FC-4.** The three-move case is part of ``+test=wrap``. The egress and wrap link models have
+  the hold input.
+
+Spares
+------
+
+From ``make spare-map-<level>`` on the release layouts (``rpr_span_spares.png``,
+``polydeuces_spares.png``):
+
+=========== ====== ===== ============================ =========== ============ =========
+Level       Groups Cells Share of the routed logic    Farthest    99th         Mean
+                         cells (of synthesized cells) cell        percentile
+=========== ====== ===== ============================ =========== ============ =========
+rpr_span    16     160   1.23% (1.9%)                 181.3 um    168.1 um     89.4 um
+polydeuces  68     680   1.97% (2.8%)                 173.8 um    163.5 um     90.0 um
+=========== ====== ===== ============================ =========== ============ =========
+
+The aim of about 1.5% is met at the partition. At the top, reach sets the count, not the share. The
+top's standard cells lie in a north strip, a central channel, two 67 um side columns, a south band and
+scattered pad buffers all round the core. A cover of those rows within 200 um needs 55 to 70 groups
+whatever the bin and reach, as trials on the routed layout showed. The widest group, ``spare_g30`` at the
+top, spreads 83 um from its centre, because the legalizer found no room for it in one place.
+
+Against release 1.1
+-------------------
+
+Release 1.1 from ``signoff.csv`` as recorded at 4b7cb8b. Release 1.2 from the clean run at 7e5ebc2,
+whose layouts the release commit repeats.
+
+============================== ================ ================ ================ ================
+Figure                         rpr_span 1.1     rpr_span 1.2     polydeuces 1.1   polydeuces 1.2
+============================== ================ ================ ================ ================
+synthesized cells              8,558            8,558            24,631           24,724
+routed logic cells             12,654           13,048           34,945           35,843
+cell area (um2)                251,102          254,141          711,729          713,821
+starting utilization           52.7%            52.7%            52.2%            52.2%
+power at the workload (mW)     9.34             9.72             104.93           105.09
+setup slack, slow (ns)         +0.257           +0.258           +0.842           +0.840
+hold slack (ns)                +0.123           +0.083           +0.123           +0.079
+flat setup / hold (ns)         n/a              n/a              +0.657 / +0.123  +0.474 / +0.079
+wire length (um)               1,252,660        1,277,660        3,439,680        3,646,093
+============================== ================ ================ ================ ================
+
+The partition's power rises by 0.38 mW (4%). The sixteen spare flops are clock tree leaves, each with
+its clock pin and its share of the tree's buffers, and the tree was rebuilt around them. The top's
+hold slack falls by 44 ps and its flat setup by 183 ps; both are still met. The top's synthesized cells rise by 93 with the revision cells, whose ties
+synthesis no longer folds into the read logic. Starting utilization is ``make check-targets`` on the
+floorplan, before the spares, which add 0.2% of the partition's core area after placement. The routed
+logic cells of 1.1 were counted by the spare map's script on release 1.1's layouts, rebuilt from
+4b7cb8b, which has no spares and so fails there.
+
+Clean runs
+----------
+
+The first clean-checkout ``make signoff`` at 7e5ebc2 gave SIGNOFF PASS for the partition (28 checks) and
+the top (30 checks), passed flat timing in every mode and corner, and exited 2 on ``make handoff``
+alone. The partition's SPEF read-back counted 144 unannotated drivers, the open outputs of its spares.
+The check now allows a driver with no load, and the read-backs pass on that build (620 such drivers
+at the top: the spares' and the eight unused revision ties').
+
+The release run at 128ee80, from a fresh clone with an empty build folder: ``make signoff`` gave
+SIGNOFF PASS for the partition (28 checks) and the top (30), flat timing passed in every mode and
+corner (worst setup +0.474 ns, worst hold +0.079 ns), every project script and negative test passed,
+and it exited 0. ``make signoff-release`` on that build gave SIGNOFF PASS for the partition (29 checks,
+7 min) and the top (31 checks, 24 min), with the figures compared with the record. Both GDS files equal
+those of the first run in every shape (``strmcmp``). Verdict lines are in ``signoff_excerpts.rst``.
+
+The kit's extra DRC rules
+-------------------------
+
+``make drc-extra`` splits the kit's maximal deck (272 rules) into eight part decks. Each keeps the
+deck's preamble, the derived layers that its own rules need and its share of the rules, and the runner
+fails a part that does not reach its end line, a rule in no part or in two, and a marker. Its negative
+test finds the narrow Metal1 slit through the split deck and fails on a part without a layer.
+
+On release 1.1's top GDS (rebuilt from 4b7cb8b), four parts at a time in at most 22 GB:
+
+======= ======= ========= ======== =========================================
+Part    Rules   Wall      Peak     Markers
+======= ======= ========= ======== =========================================
+part1   1       3,142 s   4.0 GB   0
+part2   1       1,875 s   4.3 GB   0
+part3   1       2,071 s   12.6 GB  0
+part4   38      875 s     8.0 GB   0
+part5   38      9,724 s   3.9 GB   139 (Pad.d1R)
+part6   71      2,523 s   5.3 GB   0
+part7   61      1,595 s   8.2 GB   0
+part8   61      3,229 s   13.6 GB  576 (Pad.kR)
+total   272     10,598 s
+======= ======= ========= ======== =========================================
+
+Pad.kR (TopVia2 under a pad) lies wholly inside the kit's bond pad cell ``bondpad_70x70`` (subcell
+``bondpad_CDNS_701964819630``), 144 markers in each of its four orientations and 12,816 over all
+placements, for example at (1512.6, 128.6) um. Pad.d1R (pad opening to Activ at least 11.2 um) lies
+along the inner edge of each bond pad, for example from (1449.0, 137.9) to (1529.6, 146.0) um, where
+the kit's I/O cells and fillers abut the pad with Activ at their edge. Both are recommended rules. The
+bond pads stand against their I/O cells. Placing them at least 11.2 um further out, while keeping 25 um
+to the seal ring (Pad.dR), would remove Pad.d1R. It has not been tried, and Pad.kR needs a bond pad
+without TopVia2 under its opening. The run on release 1.2's GDS had not ended at landing.
