@@ -59,17 +59,20 @@ def command(arguments, deck, folder):
 
 def schedule(arguments, decks, out, running, results):
     # At most --jobs parts at once. Above the memory limit the part started last is stopped (SIGSTOP) until
-    # others end, because a stopped part keeps its memory but no longer grows.
+    # others end, because a stopped part keeps its memory but no longer grows. A further part is stopped only
+    # if the total has grown again since, or each check would stop one more.
     limit = arguments.memory * 1024 * 1024
     waiting = list(decks)
+    level = 0
     while waiting or running:
         in_use = sum(memory(part) for part in running.values())
         active = [part for part in running.values() if not part["stopped"]]
         stopped = [part for part in running.values() if part["stopped"]]
-        if in_use > limit and len(active) > 1:
+        if in_use > max(limit, level + 256 * 1024) and len(active) > 1:
             part = max(active, key=lambda part: part["began"])
             part["process"].send_signal(signal.SIGSTOP)
             part["stopped"] = time.time()
+            level = in_use
             print(f"{part['deck'].stem} stopped at {time.strftime('%H:%M:%S')} with {in_use / 1048576:.1f} GB in use",
                   flush=True)
         elif stopped and in_use < 0.8 * limit:
@@ -77,6 +80,7 @@ def schedule(arguments, decks, out, running, results):
             part["process"].send_signal(signal.SIGCONT)
             part["paused"] += time.time() - part["stopped"]
             part["stopped"] = 0.0
+            level = 0
             print(f"{part['deck'].stem} resumed at {time.strftime('%H:%M:%S')}", flush=True)
         while waiting and len(running) < arguments.jobs and not stopped and in_use < 0.6 * limit:
             deck = waiting.pop(0)
@@ -164,8 +168,11 @@ def main():
             print("\n".join(output.splitlines()[-6:]))
     summary.append(f"total   {total:7.0f} s wall with at most {arguments.jobs} parts at once in {arguments.memory:g} GB")
     (out / "parts.txt").write_text("\n".join(summary) + "\n")
-    (out / "costs.txt").write_text("".join(" ".join(fields) + "\n" for fields in timings
-                                           if fields[0] in ("layer", "rule")))
+    costs = {}
+    for kind, name, seconds in timings:
+        if kind in ("layer", "rule"):
+            costs[(kind, name)] = max(costs.get((kind, name), 0.0), float(seconds))
+    (out / "costs.txt").write_text("".join(f"{kind} {name} {seconds:.3f}\n" for (kind, name), seconds in sorted(costs.items())))
     print("\n".join(summary))
     if failed:
         print(f"DRC EXTRA FAIL {arguments.top}: {len(failed)} of {len(decks)} parts failed ({' '.join(failed)})")

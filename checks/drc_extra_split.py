@@ -133,7 +133,8 @@ def balance(layers, blocks, count, costs):
     closures = [layer_closure(layers, block["uses"]) for block in blocks]
     layer_cost = {name: costs.get(("layer", name), 0.0) for name, _ in layers}
     block_cost = [costs.get(("rule", block["rules"][0]), 0.0) if costs else 1.0 for block in blocks]
-    alone = [block_cost[index] + sum(layer_cost[name] for name in sorted(closures[index])) for index in range(len(blocks))]
+    alone = [block_cost[index] + sum(layer_cost[name] for name in sorted(closures[index]))
+             for index in range(len(blocks))]
 
     parts = [{"blocks": [], "layers": set(), "cost": 0.0} for _ in range(count)]
     for index in sorted(range(len(blocks)), key=lambda index: (-alone[index], index)):
