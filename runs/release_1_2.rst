@@ -123,7 +123,11 @@ Pad.kR (TopVia2 under a pad) lies wholly inside the kit's bond pad cell ``bondpa
 ``bondpad_CDNS_701964819630``), 144 markers in each of its four orientations and 12,816 over all
 placements, for example at (1512.6, 128.6) um. Pad.d1R (pad opening to Activ at least 11.2 um) lies
 along the inner edge of each bond pad, for example from (1449.0, 137.9) to (1529.6, 146.0) um, where
-the kit's I/O cells and fillers abut the pad with Activ at their edge. Both are recommended rules. The
+the kit's I/O cells and fillers abut the pad with Activ at their edge (8.14 um at all 89 pads, 10.97 um
+to ``sg13g2_Filler200`` at 50). No marker lies in a standard cell, an SRAM, the seal ring, the
+partition or the flow's fill. Part5's time went almost all into one derived layer of LU.c1
+(``Abut_PWell_Tie_NAct``), 9,058 s of CPU at the top against 26 s at the partition. On a copy without the
+top's 500,910 filler cells, which hold Activ and Cont, it took 22 s. Both are recommended rules. The
 bond pads stand against their I/O cells. Placing them at least 11.2 um further out, while keeping 25 um
 to the seal ring (Pad.dR), would remove Pad.d1R. It has not been tried, and Pad.kR needs a bond pad
 without TopVia2 under its opening. The run on release 1.2's GDS had not ended at landing.
