@@ -82,8 +82,16 @@ Each level was signed off in the scratch checkout with the changed RTL, its synt
 
 rpr_span: 27 checks pass, among them equiv (final against synthesized, register by register), rtl
 (against the changed RTL; 36 of 8,402 compare points on random cycles), gatesim (the bench on the ECO
-netlist from every start, 20 of 20), bench, drc, lvs, antenna, slack (setup +0.224 ns, hold
-+0.083 ns) and electrical. ``record`` fails: the scratch checkout compared with release 1.1's record, and
-the changed RTL synthesizes to 8,808 cells against 8,558. Verdict SIGNOFF FAIL on that check alone.
+netlist from every start, 20 of 20), bench, drc with the kit's extra rules, lvs, antenna, slack (setup
++0.224 ns, hold +0.083 ns) and electrical. ``record`` fails: the scratch checkout compared with release
+1.1's record, and the changed RTL synthesizes to 8,808 cells against 8,558 (resynthesis, not the ECO
+netlist, which has the release's cells and three spares). Verdict SIGNOFF FAIL on that check alone.
 
-polydeuces: see below.
+polydeuces: 28 checks pass, among them equiv, rtl (16 of 22,495 compare points on random cycles), gatesim
+(the bench on the ECO netlist, 20 of 20), bench, drc, lvs, antenna, routing, slack (setup +0.840 ns, hold
++0.079 ns), electrical, clocks and goals. Two fail: ``levels``, because the partition's run above
+failed on its record, and ``record``, compared with release 1.1's (the wrap time of the new bench cases,
+the wire length, and 36,596 excepted endpoints against 36,600). Verdict SIGNOFF FAIL on those two.
+
+Neither level's run is a sign-off: both fail on a record that the scratch checkout did not update for
+the change. Every check of the layout and of the function passes on the ECO layouts.
