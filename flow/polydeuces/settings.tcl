@@ -139,8 +139,10 @@ set repair_cap_margin 25
 # Global routing leaves room on Metal2 and Metal3, where crowding slows detailed routing most. Metal2
 # keeps 70% of its tracks, since with 35% the central channel's north end overflowed.
 set route_adjustments {Metal2 0.3 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# fillers alone, since the decap cells break Metal1 rules beside some cells
-set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
+# fillers alone, since the decap cells break Metal1 rules beside some cells. The wide ones come first: with
+# only fill_2 and fill_1 the core held 500,910 fillers, and one derived layer of the kit's extra DRC rules
+# (latch-up, LU.c1) spent some 9,000 s of CPU over them.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # finish
 set extraction_rules $platform/rcx_patterns.rules
