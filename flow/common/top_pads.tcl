@@ -127,3 +127,85 @@ proc ports_on_pad_pins {pad_pattern layer_name} {
   }
   return $moved
 }
+
+# Moves each bond pad, placed against its pad cell and joined to its net, out by a gap (um), and joins it to
+# the pad cell across the gap with a special wire of the pad's net: a strip as wide as the bond pad on each
+# of the given layers, and a finger of the given width (um) at the strip's middle on the finger layer. Each
+# overlaps the bond pad and the pad cell by the given length (um). Every kit pad cell has its pad pin (a
+# signal's or a supply's) on all metals along the 3 um next to its outer edge and under the bond pad's
+# width, so an overlap below 3 um lands on that pin alone. The kit's bond pad opening stands 2.135 um
+# inside its edge and the pad cells' Activ 6.0 um inside theirs, so a bond pad against its cell leaves
+# 8.1 um where the kit recommends 11.2 (Pad.d1R): the gap moves the bond pads out and the wire carries the
+# pad's net over it. Returns the count.
+proc bridge_bond_pads {gap layer_names finger_layer finger_width overlap} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap * $units)}]
+  set overlap [expr {round($overlap * $units)}]
+  set half_finger [expr {round($finger_width * $units / 2)}]
+  set bridged 0
+  foreach bond [$block getInsts] {
+    if {![regexp {^IO_BOND_(.+)$} [$bond getName] -> pad_name]} continue
+    set pad [$block findInst $pad_name]
+    set net [[$bond findITerm pad] getNet]
+    if {$pad eq "NULL" || $net eq "NULL"} {
+      flow_fail "bond pad [$bond getName] has no pad cell or no net"
+    }
+    set b [$bond getBBox]
+    set p [$pad getBBox]
+    lassign [$bond getLocation] x y
+    set status [$bond getPlacementStatus]
+    $bond setPlacementStatus PLACED
+    if {[$b yMax] == [$p yMin]} {
+      $bond setLocation $x [expr {$y - $gap}]
+    } elseif {[$p yMax] == [$b yMin]} {
+      $bond setLocation $x [expr {$y + $gap}]
+    } elseif {[$b xMax] == [$p xMin]} {
+      $bond setLocation [expr {$x - $gap}] $y
+    } elseif {[$p xMax] == [$b xMin]} {
+      $bond setLocation [expr {$x + $gap}] $y
+    } else {
+      flow_fail "bond pad [$bond getName] does not abut its pad cell"
+    }
+    $bond setPlacementStatus $status
+    set b [$bond getBBox]
+    # the axis on which the two boxes stand apart, and the span between them
+    if {[$b yMax] <= [$p yMin]} {
+      set y0 [expr {[$b yMax] - $overlap}]; set y1 [expr {[$p yMin] + $overlap}]; set axis y
+    } elseif {[$p yMax] <= [$b yMin]} {
+      set y0 [expr {[$p yMax] - $overlap}]; set y1 [expr {[$b yMin] + $overlap}]; set axis y
+    } elseif {[$b xMax] <= [$p xMin]} {
+      set x0 [expr {[$b xMax] - $overlap}]; set x1 [expr {[$p xMin] + $overlap}]; set axis x
+    } elseif {[$p xMax] <= [$b xMin]} {
+      set x0 [expr {[$p xMax] - $overlap}]; set x1 [expr {[$b xMin] + $overlap}]; set axis x
+    } else {
+      flow_fail "bond pad [$bond getName] overlaps its pad cell"
+    }
+    if {$axis eq "y"} {
+      set x0 [$b xMin]; set x1 [$b xMax]
+      set inside [expr {[$p xMin] <= $x0 && $x1 <= [$p xMax]}]
+    } else {
+      set y0 [$b yMin]; set y1 [$b yMax]
+      set inside [expr {[$p yMin] <= $y0 && $y1 <= [$p yMax]}]
+    }
+    if {!$inside} {
+      flow_fail "bond pad [$bond getName] does not face its pad cell"
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach layer_name $layer_names {
+      odb::dbSBox_create $wire [$tech findLayer $layer_name] $x0 $y0 $x1 $y1 STRIPE
+    }
+    if {$axis eq "y"} {
+      set middle [expr {($x0 + $x1) / 2}]
+      odb::dbSBox_create $wire [$tech findLayer $finger_layer] [expr {$middle - $half_finger}] $y0 \
+        [expr {$middle + $half_finger}] $y1 STRIPE
+    } else {
+      set middle [expr {($y0 + $y1) / 2}]
+      odb::dbSBox_create $wire [$tech findLayer $finger_layer] $x0 [expr {$middle - $half_finger}] \
+        $x1 [expr {$middle + $half_finger}] STRIPE
+    }
+    incr bridged
+  }
+  return $bridged
+}
