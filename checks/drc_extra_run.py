@@ -60,7 +60,9 @@ def command(arguments, deck, folder):
 def schedule(arguments, decks, out, running, results):
     # At most --jobs parts at once. Above the memory limit the part started last is stopped (SIGSTOP) until
     # others end, because a stopped part keeps its memory but no longer grows. A further part is stopped only
-    # if the total has grown again since, or each check would stop one more.
+    # if the total has grown again since, or each check would stop one more. Once no part runs, the oldest
+    # stopped one goes on whatever the total, since the stopped parts' own memory would otherwise hold them
+    # all.
     limit = arguments.memory * 1024 * 1024
     waiting = list(decks)
     level = 0
@@ -75,7 +77,7 @@ def schedule(arguments, decks, out, running, results):
             level = in_use
             print(f"{part['deck'].stem} stopped at {time.strftime('%H:%M:%S')} with {in_use / 1048576:.1f} GB in use",
                   flush=True)
-        elif stopped and in_use < 0.8 * limit:
+        elif stopped and (in_use < 0.8 * limit or not active):
             part = min(stopped, key=lambda part: part["began"])
             part["process"].send_signal(signal.SIGCONT)
             part["paused"] += time.time() - part["stopped"]
