@@ -237,11 +237,8 @@ SDC                      ``<level>_<mode>.sdc``       Constraints of ``func``, `
 
 The chip's netlist holds the partition as the cell ``rpr_span`` (``u_span_west`` and ``u_span_east``), whose
 netlist, views and parasitics are the partition's own. The chip's abstract has 79 pins. Each of the 75
-signal pins is the port shape of the final layout, a 70 x 3 um Metal5 rectangle on its pad cell's pad pin,
-4 um inward of its bond pad. Each bond pad stands 4 um out from its pad cell, joined to the pad pin by a
-strip on Metal3 to TopMetal2 and a 4 um finger on Metal2, so that its opening keeps the 11.2 um to the pad
-cells' active area that the kit recommends. Each supply pin (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``) is the
-set of its bond pads on TopMetal2.
+signal pins is the port shape of the final layout, a 70 x 3 um Metal5 rectangle at the inner edge of its
+bond pad. Each supply pin (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``) is the set of its bond pads on TopMetal2.
 
 Timing views and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,8 +267,8 @@ The SPEF files are extracted in the flow from the final database with the kit's 
 12% more capacitance than the rules give and the fast corner with 12% less. Each file carries that share as
 its capacitance unit (``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF``), so a reader that honours the unit sees
 sign-off's corners. The chip's files leave out the 75 nets from its ports to the pads' ``pad`` pins. Their
-metal is the bond pad, its strip and the pad cell's pin, which the pad's Liberty already counts, and
-sign-off leaves them out as well.
+metal is the bond pad and the pad cell's pin, which the pad's Liberty already counts, and sign-off leaves
+them out as well.
 
 Checks
 ~~~~~~

@@ -438,9 +438,8 @@ Core and die
 One SRAM is 784.48 x 191.34 um, 0.150 mm², so the eleven take 1.651 mm². The synthesized and
 scan-swapped cells of both levels add about 1.034 mm², 2.685 mm² in all at a FIFO depth of 6. At 52%
 that needs 5.163 mm² of core less the 250 um keep-out (0.063 mm²), a core of 2,285 x 2,283 um. Each die
-edge adds 350 um to the core (66 um to the seal ring and beyond it, 70 um bond pads, a 4 um gap that keeps
-the pad openings 11.2 um from the pad cells' active area as the kit recommends, 180 um pad cells and 30 um
-for the core ring), which gives a die of 2,986 um. The placement run at the chosen depth starts at 52.1%
+edge adds 350 um to the core (70 um to the seal ring, 70 um bond pads, 180 um pad cells and 30 um for
+the core ring), which gives a die of 2,986 um. The placement run at the chosen depth starts at 52.1%
 (*Placement timing repair* run record).
 
 The pad ring alone would need less. The south edge, the longest, has 25 pads of 80 um, which with

@@ -31,7 +31,6 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 global_connect
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
-puts "pads: [bridge_bond_pads $bond_pad_gap $bond_strip_layers {*}$bond_finger 1.0] bond pads moved out and bridged to their pad cells"
 puts "pads: [ports_on_pad_pins sg13g2_IOPad* $top_signal_layer] signal ports on the pads' pins"
 remove_io_rows
 

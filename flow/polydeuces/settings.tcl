@@ -4,8 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # floorplan
 # The core of 2,285 um holds the synthesized and scan-swapped cells and the eleven SRAMs (about 2,685,000 um2
 # at FIFO depth 6) at 52% of its area less the keep-out, and the pad ring alone would need less (2,640 um of
-# die). From the die edge to the core there are 66 um to the seal ring and beyond, the 70 um bond pads, a
-# 4 um gap, the 180 um pad cells and 30 um for the core ring.
+# die). From the die edge to the core there are 70 um to the seal ring, the 70 um bond pads, the 180 um pad
+# cells and 30 um for the core ring.
 set die_area {0 0 2986 2986}
 set core_area {350.4 351.54 2635.68 2634.66}
 set keepout_size 250
@@ -40,15 +40,6 @@ set regions {
 # pad ring, each edge in the order of the data flow (south and north from west to east, east and west from
 # south to north)
 set pad_offset 140
-# The bond pads stand this far (um) out from their pad cells, joined to them by a special wire of the pad's
-# net: the pad opening is then 12.1 um from the cells' Activ (the kit recommends 11.2, Pad.d1R) and 31.7 um
-# from the seal ring (it recommends 25, Pad.dR). The wire has a strip as wide as the bond pad on each of the
-# pad pins' layers from Metal3 up, and a 4 um finger on Metal2, where the extraction reaches the pad cell's
-# pin: without it, it finds the port nets open. Metal2 is no full strip, since one shape of 70 x 77 um with
-# the bond pad and the pin breaks the router's Metal2 width limit.
-set bond_pad_gap 4.0
-set bond_strip_layers {Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-set bond_finger {Metal2 4.0}
 set pad_order {
   IO_SOUTH {drop_ctl drop_data_7 drop_data_6 drop_data_5 drop_data_4 drop_data_3 drop_data_2 drop_data_1
             drop_data_0 drop_clk iovss_s iovdd_s vss_s vdd_s add_clk add_data_0 add_data_1 add_data_2
