@@ -454,7 +454,11 @@ the revision cells of HR-1.
        above 10,000 cells and ``make drc-extra`` ran them on one process for hours without an end.
      - serious
      - The deck is split into parts that each keep only the layers their rules need, and the parts
-       run side by side. The listing shows every rule of the deck in exactly one part.
+       run side by side. The listing shows every rule of the deck in exactly one part. On release
+       1.2's top GDS the rules ended in 65 minutes with 150 markers in two recommended pad rules at the
+       kit's bond pads, Pad.kR inside the bond pad cell and Pad.d1R where the bond pads abut their I/O
+       cells. The top's rows take the wide fillers first, which cut the slowest part from 9,724 s to
+       1,039 s. A move of the bond pads for Pad.d1R was tried and taken back; both rules stay open.
      - ``make drc-extra`` and its negative test (``runs/release_1_2.rst``)
    * - HR-3
      - Sign-off's equivalence passes, but at the top 16 of 22,492 compare points

@@ -95,3 +95,17 @@ the wire length, and 36,596 excepted endpoints against 36,600). Verdict SIGNOFF 
 
 Neither level's run is a sign-off: both fail on a record that the scratch checkout did not update for
 the change. Every check of the layout and of the function passes on the ECO layouts.
+
+Repeat on the second release run
+--------------------------------
+
+Release 1.2 was signed off again at 29c8d9e, with the top's rows filled by the wide filler cells first
+(``release_1_2.rst``). After that run's release checks, the top's stage was run once more on its build,
+with the same change file and without the RTL patch. It took the same spares (``spare_g43_andor_0``
+70.9 um, ``spare_g58_flop_0`` 89.3 um), locked all 179,503 cells and routed 9 nets again, and the
+router, wiring and antenna checks found nothing. ``make eco-compare-polydeuces`` passed with all 17 base
+layers present equal. Metal1, TopMetal1 and TopMetal2 were equal, and Metal2 to Metal5 differed by
+171.7, 3,392.2, 387.5 and 2,334.8 um2 of XOR. The RTL patch, the equivalence and the sign-off of the ECO
+layout were not repeated. A run of the stage on a trial layout with the bond pads moved 4 um out and
+strips on the pads' nets (taken back, ``release_1_2.rst``) gave the same spares and also passed the
+comparison.

@@ -130,4 +130,91 @@ partition or the flow's fill. Part5's time went almost all into one derived laye
 top's 500,910 filler cells, which hold Activ and Cont, it took 22 s. Both are recommended rules. The
 bond pads stand against their I/O cells. Placing them at least 11.2 um further out, while keeping 25 um
 to the seal ring (Pad.dR), would remove Pad.d1R. It has not been tried, and Pad.kR needs a bond pad
-without TopVia2 under its opening. The run on release 1.2's GDS had not ended at landing.
+without TopVia2 under its opening. A first run on the GDS of 128ee80 was stopped unfinished. The
+verdict on release 1.2 is in the next section.
+
+Second release run
+------------------
+
+After the first release run, three changes were made and release 1.2 was signed off again, at
+29c8d9e. The RTL did not change.
+
+- **Fillers.** The top's rows are filled with ``sg13g2_fill_8`` and ``sg13g2_fill_4`` first. The top
+  held 500,189 fillers of one and two sites, and now holds 143,878 (115,874 of eight sites). The part
+  that holds LU.c1 ended in 1,039 s, against 9,724 s on release 1.1's GDS. The top's slack and every
+  recorded figure are the same as at 128ee80.
+- **Bench.** ``+test=wrap`` with ``+seed=2`` failed on a 1,544-byte frame ending in error on port 1 at
+  251.6 us. The east span failed 20 ns after a 1,540-byte frame's terminate reached the pins, and the
+  receive unit took the synchronized fail before the frame's end word was readable. It closed the frame
+  after its 192 full words with a word of eight zero bytes marked bad, as the interface's receive
+  processing section says, so the frame left 4 bytes longer than it arrived and without its FCS. The
+  bench's frame match refused any cut frame longer than the whole frame. It now allows a cut frame up to
+  the whole frame's length rounded up to a word, and still compares every byte before the cut frame's
+  last word. Seeds 1 to 5 and sign-off's own seed pass, with the wrap and isolation times unchanged.
+- **Extra DRC runner.** With a 16 GB bound, three stopped parts held 14.1 GB between them when the only
+  running part ended, and the runner waited for a total that only a running part could lower. The
+  oldest stopped part now goes on once no part runs. The trial run that met this was continued by
+  hand.
+
+Pad.d1R was not fixed. A trial moved each bond pad 4 um out (opening 12.1 um from the I/O cells' Activ
+and 31.7 um from the seal ring) and joined it to its pad cell with a special wire of the pad's net. Its
+GDS had no Pad.d1R marker, but no form of the joint passed both the flow and sign-off:
+
+=================================================== ===================================================
+Joint                                               Result
+=================================================== ===================================================
+strips on TopMetal1 and TopMetal2                   the flow's extraction found the 75 port nets open
+strips on Metal3 to Metal5, with or without a 4 um  port nets open, or with metal that reaches no pin
+Metal2 finger, or as port shapes
+strip on Metal2 as well                             the router's Metal2 width limit (70 x 77 um shape)
+signal bond pads left out of their nets             the router's shorts against the bond pads' pins
+                                                    and blockages (300)
+strips on Metal3 to TopMetal2 and a Metal2 finger   routed and extracted, and the GDS had no Pad.d1R
+                                                    marker, but sign-off's routing check failed all 75
+                                                    signal nets on TopMetal2 (limit Metal5)
+=================================================== ===================================================
+
+The flow's extraction reaches a signal's bond pad only across TopMetal, where sign-off allows no signal
+wire. The bond pads stand against their cells again. A bond pad cell with its pin below TopMetal1, or an
+extraction that follows a special wire into a cover cell's pin, would let the move stand.
+
+The release run at 29c8d9e, from a fresh clone with an empty build folder: ``make signoff`` gave SIGNOFF
+PASS for the partition (28 checks) and the top (30), flat timing passed in every mode and corner (worst
+setup +0.474 ns, worst hold +0.079 ns), every project script and negative test passed, and it exited 0
+in 45 minutes. ``make signoff-release`` on that build gave SIGNOFF PASS for the partition (29 checks,
+8 min) and the top (31 checks, 26 min), with every figure equal to the record. The partition's GDS equals
+128ee80's in every shape (``strmcmp``). The base-layer comparison of the two top GDS files
+(``checks/gds_base_compare.py``) finds Activ and GatPoly different (the fillers) and every other base
+layer equal. Metal1 is equal, and Metal2 to Metal4 differ in one spot at (1010, 642) um, beside two hold
+buffers that the repair named in the other order. Verdict lines are in ``signoff_excerpts.rst``.
+
+``make drc-extra`` on the top's GDS of that run, five parts at a time in at most 20 GB:
+
+======= ======= ========= ========= ======== =========================================
+Part    Rules   Wall      Stopped   Peak     Markers
+======= ======= ========= ========= ======== =========================================
+part1   1       1,039 s   0 s       3.2 GB   0
+part2   1       1,987 s   0 s       3.6 GB   0
+part3   21      2,149 s   764 s     11.6 GB  144 (Pad.kR)
+part4   45      1,845 s   (a)       3.8 GB   0
+part5   41      2,523 s   (a)       6.7 GB   6 (Pad.d1R)
+part6   50      1,034 s   0 s       6.6 GB   0
+part7   56      1,815 s   0 s       11.8 GB  0
+part8   57      1,509 s   0 s       8.2 GB   0
+total   272     3,924 s
+======= ======= ========= ========= ======== =========================================
+
+(a) Three parts were stopped at 06:44 and only part2 ran, so part4 and part5 were resumed by hand
+before 06:55 to use the idle cores. The runner counts part5 as stopped until 06:56:57 (774 s) and part4
+not at all. Its own rule resumed part3 when part2 ended.
+
+The verdict is 150 markers in 2 of the 272 rules, both recommended, and none in the other 270: the same
+two rules and places as on release 1.1's GDS. Pad.kR has 144 markers in the kit's bond pad subcell
+``bondpad_CDNS_701964819630`` (12,816 over its 89 placements), for example at (1512.6, 128.6) um.
+Pad.d1R has 6 markers in ``bondpad_70x70`` in its four orientations (139 over all placements), for
+example from (1449.0, 137.9) to (1529.6, 146.0) um, under the Activ of ``sg13g2_IOPadIn``,
+``sg13g2_IOPadVss`` (its ``sg13g2_DCNDiode``) and the I/O fillers ``sg13g2_Filler200``, ``400`` and
+``2000``. No marker lies in a standard cell, an SRAM, the seal ring, the partition or the flow's fill.
+The part with LU.c1 took 1,039 s, against 9,724 s on release 1.1's GDS, with the wide fillers. The
+costs of this run (``checks/drc_extra_costs.txt``) now balance the parts, the longest estimated at
+1,936 s.

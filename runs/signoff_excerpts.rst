@@ -6,6 +6,189 @@ Verdict lines of the sign-off runs named below, copied from their output (notes 
 Release 1.2
 -----------
 
+Partition, in ``make signoff`` from a clean checkout at commit 29c8d9e with ``--record``
+(``build/signoff/rpr_span``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 7 s
+    PASS  placement    3 of 3 items passed, 19 s
+    PASS  grid         7 of 7 items passed, 24 s
+    PASS  antenna      1 of 1 items passed, 31 s
+    PASS  crossings    4 of 4 items passed, 31 s
+    PASS  equiv        6 of 6 items passed, 37 s
+    PASS  design       14 of 14 items passed, 46 s
+    PASS  macros       7 of 7 items passed, 68 s
+    PASS  electrical   28 of 28 items passed, 149 s
+    PASS  parasitics   3 of 3 items passed, 149 s
+    PASS  corners      15 of 15 items passed, 149 s
+    PASS  slack        63 of 63 items passed, 149 s
+    PASS  power        3 of 3 items passed, 213 s
+    PASS  routing      6 of 6 items passed, 228 s
+    PASS  bench        13 of 13 items passed, 282 s
+    PASS  rtl          7 of 7 items passed, 283 s
+    PASS  exceptions   3 of 3 items passed, 291 s
+    PASS  clocks       15 of 15 items passed, 292 s
+    PASS  constrained  26 of 26 items passed, 292 s
+    PASS  sdc          29 of 29 items passed, 293 s
+    PASS  lvs          10 of 10 items passed, 296 s
+    PASS  ir           2 of 2 items passed, 316 s
+    PASS  coverage     3 of 3 items passed, 427 s
+    PASS  gatesim      20 of 20 items passed, 458 s
+    PASS  drc          3 of 3 items passed, 520 s
+    PASS  mutants      2 of 2 items passed, 644 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rpr_span: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Top, in the same run (``build/signoff/polydeuces``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  placement    3 of 3 items passed, 36 s
+    PASS  bench        18 of 18 items passed, 36 s
+    PASS  antenna      1 of 1 items passed, 56 s
+    PASS  grid         11 of 11 items passed, 90 s
+    PASS  parasitics   3 of 3 items passed, 107 s
+    PASS  electrical   28 of 28 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  slack        69 of 69 items passed, 115 s
+    PASS  corners      15 of 15 items passed, 116 s
+    PASS  crossings    12 of 12 items passed, 121 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  macros       11 of 11 items passed, 142 s
+    PASS  clocks       39 of 39 items passed, 181 s
+    PASS  constrained  26 of 26 items passed, 181 s
+    PASS  exceptions   3 of 3 items passed, 181 s
+    PASS  sdc          34 of 34 items passed, 182 s
+    PASS  gatesim      20 of 20 items passed, 258 s
+    PASS  power        8 of 8 items passed, 268 s
+    PASS  routing      6 of 6 items passed, 335 s
+    PASS  mutants      2 of 2 items passed, 521 s
+    PASS  ir           2 of 2 items passed, 522 s
+    PASS  rtl          7 of 7 items passed, 630 s
+    PASS  drc          3 of 3 items passed, 1427 s
+    PASS  lvs          25 of 25 items passed, 1476 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS polydeuces: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Flat timing in the same run (``make flat-timing``)::
+
+    FLAT func slow_1p08V_125C setup 0.474 ns hold 0.377 ns
+    FLAT PASS func slow_1p08V_125C
+    FLAT func typ_1p20V_25C setup 2.713 ns hold 0.223 ns
+    FLAT PASS func typ_1p20V_25C
+    FLAT func fast_1p32V_m40C setup 3.210 ns hold 0.083 ns
+    FLAT PASS func fast_1p32V_m40C
+    FLAT shift slow_1p08V_125C setup 10.688 ns hold 0.310 ns
+    FLAT PASS shift slow_1p08V_125C
+    FLAT shift typ_1p20V_25C setup 15.421 ns hold 0.190 ns
+    FLAT PASS shift typ_1p20V_25C
+    FLAT shift fast_1p32V_m40C setup 17.737 ns hold 0.079 ns
+    FLAT PASS shift fast_1p32V_m40C
+    FLAT bist slow_1p08V_125C setup 0.474 ns hold 0.377 ns
+    FLAT PASS bist slow_1p08V_125C
+    FLAT bist typ_1p20V_25C setup 2.713 ns hold 0.223 ns
+    FLAT PASS bist typ_1p20V_25C
+    FLAT bist fast_1p32V_m40C setup 3.210 ns hold 0.083 ns
+    FLAT PASS bist fast_1p32V_m40C
+
+``make signoff-release`` on the same build, both levels side by side, one line a check from each run's
+``report.json`` (``build/signoff/rpr_span.release``, ``build/signoff/polydeuces.release``), then the
+verdict lines of the output.
+
+Partition::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 8 s
+    PASS  placement    3 of 3 items passed, 22 s
+    PASS  grid         7 of 7 items passed, 26 s
+    PASS  design       14 of 14 items passed, 26 s
+    PASS  antenna      1 of 1 items passed, 31 s
+    PASS  crossings    4 of 4 items passed, 33 s
+    PASS  equiv        6 of 6 items passed, 37 s
+    PASS  bench        13 of 13 items passed, 70 s
+    PASS  parasitics   3 of 3 items passed, 91 s
+    PASS  electrical   28 of 28 items passed, 93 s
+    PASS  corners      15 of 15 items passed, 98 s
+    PASS  slack        63 of 63 items passed, 106 s
+    PASS  macros       7 of 7 items passed, 116 s
+    PASS  routing      6 of 6 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    PASS  clocks       15 of 15 items passed, 174 s
+    PASS  constrained  26 of 26 items passed, 174 s
+    PASS  exceptions   3 of 3 items passed, 174 s
+    PASS  sdc          29 of 29 items passed, 176 s
+    PASS  drc          3 of 3 items passed, 244 s
+    PASS  lvs          10 of 10 items passed, 276 s
+    PASS  power        3 of 3 items passed, 278 s
+    PASS  rtl          7 of 7 items passed, 320 s
+    PASS  gatesim      20 of 20 items passed, 320 s
+    PASS  ir           2 of 2 items passed, 331 s
+    PASS  mutants      2 of 2 items passed, 499 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF PASS rpr_span: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Top::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 5 s
+    PASS  structure    7 of 7 items passed, 17 s
+    PASS  bench        18 of 18 items passed, 38 s
+    PASS  crossings    12 of 12 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  antenna      1 of 1 items passed, 146 s
+    PASS  parasitics   3 of 3 items passed, 149 s
+    PASS  electrical   28 of 28 items passed, 149 s
+    PASS  slack        69 of 69 items passed, 151 s
+    PASS  corners      15 of 15 items passed, 151 s
+    PASS  coverage     3 of 3 items passed, 151 s
+    PASS  placement    3 of 3 items passed, 172 s
+    PASS  grid         11 of 11 items passed, 195 s
+    PASS  routing      6 of 6 items passed, 356 s
+    PASS  constrained  26 of 26 items passed, 405 s
+    PASS  clocks       39 of 39 items passed, 405 s
+    PASS  exceptions   3 of 3 items passed, 406 s
+    PASS  sdc          34 of 34 items passed, 407 s
+    PASS  macros       11 of 11 items passed, 441 s
+    PASS  gatesim      20 of 20 items passed, 468 s
+    PASS  power        8 of 8 items passed, 486 s
+    PASS  rtl          7 of 7 items passed, 541 s
+    PASS  ir           2 of 2 items passed, 763 s
+    PASS  mutants      2 of 2 items passed, 933 s
+    PASS  drc          3 of 3 items passed, 1310 s
+    PASS  lvs          25 of 25 items passed, 1579 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF PASS polydeuces: 31 passed; not applicable: frozen, rebuilt, faults
+
+The first sign-off of release 1.2, at 128ee80, gave the verdicts below. Its partition GDS equals that of
+29c8d9e in every shape. Its top GDS differs in the fillers' Activ and GatPoly and in one spot of Metal2
+to Metal4 wiring at (1010, 642) um, beside two hold buffers that the repair named in the other order, and
+its recorded figures are the same.
+
 Partition, in ``make signoff`` from a clean checkout at commit 128ee80 with ``--record``
 (``build/signoff/rpr_span``)::
 
