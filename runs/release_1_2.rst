@@ -187,6 +187,10 @@ in 45 minutes. ``make signoff-release`` on that build gave SIGNOFF PASS for the 
 (``checks/gds_base_compare.py``) finds Activ and GatPoly different (the fillers) and every other base
 layer equal. Metal1 is equal, and Metal2 to Metal4 differ in one spot at (1010, 642) um, beside two hold
 buffers that the repair named in the other order. Verdict lines are in ``signoff_excerpts.rst``.
+The mutant scores are those of 128ee80 with the same survivors (partition 28/30 and 16/20, top 29/30
+and 19/20), but more mutants ended as hung and fewer as caught (partition 29 hung against 8, top 32
+against 7), on a machine that also ran the extra DRC parts. Sign-off counts both as caught. Whether a
+hang there was the mutant's own or the load's was not checked.
 
 ``make drc-extra`` on the top's GDS of that run, five parts at a time in at most 20 GB:
 
