@@ -8,7 +8,8 @@ CHECKS_SRAM_MODEL := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_b
 CHECKS_MODELS = $(addprefix -v ,$(addprefix $(CHECKS_KIT)/,sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
   $(CHECKS_SRAM_MODEL))
-CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) +define+FUNCTIONAL $(CHECKS_MODELS)
+CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) +define+FUNCTIONAL +define+CHIP_ID_HEX=$(CHIP_ID_HEX) \
+  $(CHECKS_MODELS)
 
 .PHONY: checks checks-selftest fourstate-rtl fourstate-netlist fourstate-final fourstate-selftest
 .PHONY: scan-sim-rpr_span scan-sim-polydeuces scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces
