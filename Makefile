@@ -13,6 +13,7 @@ include tools/checks.mk
 -include flow/flow.mk
 -include model/model.mk
 include checks/flat.mk
+include checks/chip_id.mk
 -include checks/drc_extra.mk
 -include checks/eco_checks.mk
 -include flow/handoff.mk
@@ -37,7 +38,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_MODEL_THREADS ?= 2
 
 ci:
-	$(MAKE) -k -j 4 --output-sync=line ci-bench ci-flow model \
+	$(MAKE) -k -j 4 --output-sync=line ci-bench ci-flow model chip-id \
 	  FLOW_THREADS=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS) CHECKS_THREADS=$(CI_FLOW_THREADS) \
 	  MODEL_THREADS=$(CI_MODEL_THREADS)
 
@@ -73,7 +74,7 @@ signoff: signoff-layout-rpr_span
 	[ $$status = 0 ] || exit 1; \
 	signoff run signoff/polydeuces.toml --record --out build/signoff/polydeuces || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_DIR=build/signoff/polydeuces FLAT_SPAN_DIR=build/signoff/rpr_span || status=1; \
-	$(MAKE) checks checks-selftest || status=1; \
+	$(MAKE) checks checks-selftest chip-id chip-id-selftest || status=1; \
 	$(MAKE) cut-through-final cut-through-selftest || status=1; \
 	$(MAKE) bond-list-check bond-list-selftest || status=1; \
 	$(MAKE) tester-files tester-files-selftest || status=1; \

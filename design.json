@@ -78,6 +78,9 @@
       "tb"
     ],
     "data": [],
+    "defines": {
+      "CHIP_ID_HEX": "52505220"
+    },
     "seconds": 40,
     "plusargs": [
       "+test=traffic",

@@ -12,7 +12,7 @@ module bist_tb;
   localparam int RUN_CYCLES = 5134;
   localparam int START_CYCLES = 10;
   localparam int MACROS = 11;
-  localparam logic [31:0] ID_VALUE = 32'h52505220;
+  localparam logic [31:0] ID_VALUE = 32'h`CHIP_ID_HEX;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;

@@ -9,7 +9,7 @@ module cut_through_tb;
   localparam realtime LINE_HALF = 6.43ns;
   localparam realtime RESET_TIME = 400ns;
   localparam realtime TIME_LIMIT = 4ms;
-  localparam logic [31:0] ID_VALUE = 32'h52505220;
+  localparam logic [31:0] ID_VALUE = 32'h`CHIP_ID_HEX;
   localparam logic [47:0] NODE_MAC = 48'h0A1B2C3D4E5F;
 
   localparam logic [7:0] REG_ID = 8'h00;

@@ -9,7 +9,7 @@ module fourstate_tb;
   localparam realtime RESET_TIME = 400ns;
   localparam realtime JUDGE_FROM = 200ns;
   localparam realtime RUN_TIME = 5000ns;
-  localparam logic [31:0] ID_VALUE = 32'h52505220;
+  localparam logic [31:0] ID_VALUE = 32'h`CHIP_ID_HEX;
 
   `include "chip_harness.svh"
 
