@@ -9,6 +9,7 @@ EXTRA_DRC_TOP ?= polydeuces
 EXTRA_DRC_PARTS ?= 8
 EXTRA_DRC_JOBS ?= 8
 EXTRA_DRC_MEMORY ?= 22
+EXTRA_DRC_PART_MEMORY ?= 4
 EXTRA_DRC_COSTS ?= checks/drc_extra_costs.txt
 
 # splits the deck and runs the parts (GDS, top cell, output folder)
@@ -16,7 +17,7 @@ define extra_drc
 	python3 checks/drc_extra_split.py --deck $(EXTRA_DRC_DECK) --parts $(EXTRA_DRC_PARTS) \
 	  --costs $(EXTRA_DRC_COSTS) --out $(3)/decks
 	python3 checks/drc_extra_run.py --deck $(EXTRA_DRC_DECK) --parts $(3)/decks --gds $(1) --top $(2) \
-	  --jobs $(EXTRA_DRC_JOBS) --memory $(EXTRA_DRC_MEMORY) --out $(3)
+	  --jobs $(EXTRA_DRC_JOBS) --memory $(EXTRA_DRC_MEMORY) --part-memory $(EXTRA_DRC_PART_MEMORY) --out $(3)
 endef
 
 .PHONY: drc-extra drc-extra-selftest

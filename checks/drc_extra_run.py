@@ -17,6 +17,7 @@ from pathlib import Path
 END_LINE = "KLayout DRC run for maximum ruleSet completed in"
 RULE_NAME = re.compile(r'output\("([^"]+)"')
 RULE_COUNT = re.compile(r"^Rule .*: (\d+) error\(s\)$", re.MULTILINE)
+GROWTH_WINDOW = 30
 
 
 def rule_listing(deck, parts, listing):
@@ -40,14 +41,19 @@ def rule_listing(deck, parts, listing):
 
 
 def memory(part):
-    # resident size in kB, keeping the part's peak
+    # resident size in kB, keeping the part's peak and its growth over the last GROWTH_WINDOW seconds
     try:
         status = Path(f"/proc/{part['process'].pid}/status").read_text()
     except OSError:
         return 0
     fields = dict(line.split(":", 1) for line in status.splitlines() if ":" in line)
     part["peak"] = max(part["peak"], int(fields.get("VmHWM", "0 kB").split()[0]))
-    return int(fields.get("VmRSS", "0 kB").split()[0])
+    resident = int(fields.get("VmRSS", "0 kB").split()[0])
+    now = time.time()
+    part["trace"] = [(when, size) for when, size in part["trace"] if now - when <= GROWTH_WINDOW] + [(now, resident)]
+    part["growth"] = resident - part["trace"][0][1]
+    part["resident"] = resident
+    return resident
 
 
 def command(arguments, deck, folder):
@@ -58,40 +64,48 @@ def command(arguments, deck, folder):
 
 
 def schedule(arguments, decks, out, running, results):
-    # At most --jobs parts at once. Above the memory limit the part started last is stopped (SIGSTOP) until
-    # others end, because a stopped part keeps its memory but no longer grows. A further part is stopped only
-    # if the total has grown again since, or each check would stop one more. Once no part runs, the oldest
-    # stopped one goes on whatever the total, since the stopped parts' own memory would otherwise hold them
-    # all.
+    # At most --jobs parts at once, and a part starts only if the memory that the running parts hold or are
+    # expected to reach, each at least --part-memory, leaves room for one more. Above the limit all the same,
+    # the part that grew most over the last half minute is stopped (SIGSTOP), since a stopped part keeps its
+    # memory but no longer grows; a part that does not grow is never stopped, as that frees nothing. A
+    # further part is stopped only if the total has grown again since. Resuming a part adds only its growth,
+    # so the part stopped first goes on once the total is 10% below the limit, or at once when no part runs.
     limit = arguments.memory * 1024 * 1024
+    expected = arguments.part_memory * 1024 * 1024
     waiting = list(decks)
     level = 0
     while waiting or running:
         in_use = sum(memory(part) for part in running.values())
         active = [part for part in running.values() if not part["stopped"]]
         stopped = [part for part in running.values() if part["stopped"]]
-        if in_use > max(limit, level + 256 * 1024) and len(active) > 1:
-            part = max(active, key=lambda part: part["began"])
+        growing = [part for part in active if part["growth"] > 0]
+        if in_use > max(limit, level + 256 * 1024) and len(active) > 1 and growing:
+            part = max(growing, key=lambda part: part["growth"])
             part["process"].send_signal(signal.SIGSTOP)
             part["stopped"] = time.time()
             level = in_use
-            print(f"{part['deck'].stem} stopped at {time.strftime('%H:%M:%S')} with {in_use / 1048576:.1f} GB in use",
-                  flush=True)
-        elif stopped and (in_use < 0.8 * limit or not active):
-            part = min(stopped, key=lambda part: part["began"])
+            print(f"{part['deck'].stem} stopped at {time.strftime('%H:%M:%S')} with {in_use / 1048576:.1f} GB in use, "
+                  f"having grown {part['growth'] / 1048576:.1f} GB in {GROWTH_WINDOW} s", flush=True)
+        elif stopped and (in_use < 0.9 * limit or not active):
+            part = min(stopped, key=lambda part: part["stopped"])
             part["process"].send_signal(signal.SIGCONT)
             part["paused"] += time.time() - part["stopped"]
             part["stopped"] = 0.0
+            part["trace"] = []
             level = 0
-            print(f"{part['deck'].stem} resumed at {time.strftime('%H:%M:%S')}", flush=True)
-        while waiting and len(running) < arguments.jobs and not stopped and in_use < 0.6 * limit:
+            print(f"{part['deck'].stem} resumed at {time.strftime('%H:%M:%S')} with {in_use / 1048576:.1f} GB in use",
+                  flush=True)
+
+        committed = sum(max(part["resident"], expected) for part in running.values())
+        while waiting and len(running) < arguments.jobs and not stopped and committed + expected <= limit:
             deck = waiting.pop(0)
             folder = out / deck.stem
             folder.mkdir()
             with open(folder / "part.log", "w") as log:
                 process = subprocess.Popen(command(arguments, deck, folder), stdout=log, stderr=subprocess.STDOUT)
             running[process.pid] = {"deck": deck, "process": process, "began": time.time(), "stopped": 0.0,
-                                    "paused": 0.0, "peak": 0}
+                                    "paused": 0.0, "peak": 0, "trace": [], "growth": 0, "resident": 0}
+            committed += expected
             print(f"{deck.stem} started at {time.strftime('%H:%M:%S')}", flush=True)
 
         time.sleep(2)
@@ -114,6 +128,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--jobs", type=int, required=True)
     parser.add_argument("--memory", type=float, required=True, help="GB for all parts together")
+    parser.add_argument("--part-memory", type=float, default=4.0, help="GB that a part is expected to take at least")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -168,7 +183,8 @@ def main():
             failed.append(deck.stem)
             print(f"DRC EXTRA FAIL {deck.stem}: exit code {code}, end line {'found' if ended else 'missing'}")
             print("\n".join(output.splitlines()[-6:]))
-    summary.append(f"total   {total:7.0f} s wall with at most {arguments.jobs} parts at once in {arguments.memory:g} GB")
+    summary.append(f"total   {total:7.0f} s wall with at most {arguments.jobs} parts at once in {arguments.memory:g} GB, "
+                   f"{arguments.part_memory:g} GB expected a part")
     (out / "parts.txt").write_text("\n".join(summary) + "\n")
     costs = {}
     for kind, name, seconds in timings:
