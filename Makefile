@@ -14,6 +14,9 @@ include tools/checks.mk
 -include model/model.mk
 include checks/flat.mk
 include checks/chip_id.mk
+-include checks/power.mk
+-include tools/power_trace.mk
+-include checks/power_duty.mk
 -include checks/drc_extra.mk
 -include checks/eco_checks.mk
 -include flow/handoff.mk
