@@ -489,8 +489,8 @@ Pads
 
 There are 75 signal pads and 14 supply pads: 25 on the south edge, 24 on each of the east and west
 edges and 16 on the north edge. Each edge carries one 1.2 V pair, and the east, west and south edges
-one 3.3 V pair each. Outputs use the 16 mA pad, because the 4 mA pad alone takes about 5.6 ns into
-10 pF against the 5.1 ns budget, while the 16 mA pad takes about 4.3 ns. The pads of each edge are
+one 3.3 V pair each. Outputs use the 16 mA pad, because at the slow corner the 4 mA pad takes about 8.6 ns
+into 10 pF against the 5.1 ns budget, while the 16 mA pad takes about 4.3 ns. The pads of each edge are
 ordered along the data flow, with the transmit or drop group, the supplies, and then the receive or add
 group, so that each span's receive and transmit logic sits in the column beside its own pads. The
 pad list by edge, in order, is given in *Polydeuces-RPR integration notes* (Pads).
