@@ -222,3 +222,40 @@ example from (1449.0, 137.9) to (1529.6, 146.0) um, under the Activ of ``sg13g2_
 The part with LU.c1 took 1,039 s, against 9,724 s on release 1.1's GDS, with the wide fillers. The
 costs of this run (``checks/drc_extra_costs.txt``) now balance the parts, the longest estimated at
 1,936 s.
+
+Extra DRC rules with no hand step
+---------------------------------
+
+The memory guard stopped the part started last whenever the total passed the bound, and resumed a part
+only once the total fell to 80% of it. Since all parts start together, the part stopped was seldom the
+one that grew, and a stopped part's own memory, which stays in the total, kept the others stopped
+beside one running part. A first rerun that only stopped the part that grew most showed the other half
+of the cause: all eight parts started at once on a 22 GB bound, loaded about 2.8 GB each, and seven of
+them were stopped within five minutes. The runner now starts a part only when the memory that the
+running parts hold, each counted at 4 GB at least (``EXTRA_DRC_PART_MEMORY``), leaves room for it,
+stops the part that grew most in the last 30 s, and resumes the part stopped first once the total is
+10% below the bound. ``make drc-extra-selftest`` still fails the part deck without a layer and the rule
+in no part or in two.
+
+``make drc-extra`` with its defaults (8 jobs, 22 GB) on the same top GDS of 29c8d9e ran to its verdict
+in 47.5 minutes with no hand step. Five parts started at once, six parts were stopped in all, and each
+was resumed within 3 minutes by the runner:
+
+======= ========= ========= ======== ======================================
+Part    Wall      Stopped   Peak     Markers (over all placements)
+======= ========= ========= ======== ======================================
+part1   1,937 s   94 s      3.5 GB   0
+part2   1,337 s   0 s       5.9 GB   0
+part3   1,473 s   118 s     11.6 GB  0
+part4   1,391 s   78 s      3.9 GB   0
+part5   1,593 s   172 s     5.0 GB   576 Pad.kR (12,816)
+part6   1,347 s   0 s       10.9 GB  0
+part7   1,451 s   172 s     8.7 GB   0
+part8   1,327 s   28 s      7.2 GB   6 Pad.d1R (139)
+total   2,851 s
+======= ========= ========= ======== ======================================
+
+The verdict is the same two recommended rules at the same places, with none in the other 270. Pad.kR
+reads 576 markers here against 144 in the first run: this report keeps the bond pad subcell's 144
+markers once for each of its four orientations, as release 1.1's run did. Over all
+placements both runs give 12,816 for Pad.kR and 139 for Pad.d1R (``checks/drc_marker_cells.py``).
