@@ -48,22 +48,26 @@ class Group:
 LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\r?\n|"((?:[^"\\]|\\.)*)"|([{}();:,])|([^\s{}();:,"]+)', re.S)
 
 
-def parse_liberty(path):
+def tokenize(path, pattern, kinds, language):
+    # kinds names the token of each group of the pattern; text that no group keeps is skipped
     with open(need_file(path)) as handle:
         text = handle.read()
     tokens = []
     position = 0
     while position < len(text):
-        match = LIBERTY_TOKEN.match(text, position)
+        match = pattern.match(text, position)
         if not match:
-            raise PowerError(f"{path}: unreadable Liberty at offset {position}")
+            raise PowerError(f"{path}: unreadable {language} at offset {position}: {text[position:position + 40]!r}")
         position = match.end()
-        if match.group(1) is not None:
-            tokens.append(("s", match.group(1)))
-        elif match.group(2) is not None:
-            tokens.append(("p", match.group(2)))
-        elif match.group(3) is not None:
-            tokens.append(("w", match.group(3)))
+        for group, kind in enumerate(kinds, 1):
+            if match.group(group) is not None:
+                tokens.append((kind, match.group(group)))
+                break
+    return tokens
+
+
+def parse_liberty(path):
+    tokens = tokenize(path, LIBERTY_TOKEN, ("s", "p", "w"), "Liberty")
 
     root = Group("file", [])
     stack = [root]
@@ -244,23 +248,7 @@ class Netlist:
 
 
 def read_verilog(path):
-    with open(need_file(path)) as handle:
-        text = handle.read()
-    tokens = []
-    position = 0
-    while position < len(text):
-        match = VERILOG_TOKEN.match(text, position)
-        if not match:
-            raise PowerError(f"{path}: unreadable Verilog at offset {position}: {text[position:position + 40]!r}")
-        position = match.end()
-        if match.group(1) is not None:
-            tokens.append(("id", match.group(1)))
-        elif match.group(2) is not None:
-            tokens.append(("id", match.group(2)))
-        elif match.group(3) is not None:
-            tokens.append(("num", match.group(3)))
-        elif match.group(4) is not None:
-            tokens.append(("p", match.group(4)))
+    tokens = tokenize(path, VERILOG_TOKEN, ("id", "id", "num", "p"), "Verilog")
 
     netlist = Netlist()
     index = 0
