@@ -2,10 +2,13 @@
 # lacks. The layout scripts call these procedures by their project names.
 
 # clock tree with a bound on skew, since the tree builder otherwise spends skew on timing
-proc build_clock_tree {cluster_size max_skew {buffers {}}} {
+proc build_clock_tree {cluster_size max_skew {buffers {}} {ndr_levels ""}} {
   set options [list -sink_clustering_size $cluster_size -max_skew $max_skew]
   if {[llength $buffers]} {
     lappend options -buf_list $buffers
+  }
+  if {$ndr_levels ne ""} {
+    lappend options -apply_ndr $ndr_levels
   }
   clock_tree_synthesis {*}$options
 }

@@ -42,10 +42,11 @@ read_rtl -top $top $sources
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 # constraints, functional mode
 set sdc_mode func
+set sdc_synthesis 1
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # clock gates of the text, even where always enabled, and the revision's tie cells, the unused one of
