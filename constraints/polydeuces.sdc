@@ -110,6 +110,11 @@ set async_inputs [get_ports {span_fail_east span_fail_west span_degrade_east spa
 set_input_delay -clock core_clk 0.0 $async_inputs
 set_output_delay -clock core_clk 0.0 [get_ports irq_n]
 # Span status and the chip reset have no clock and end in core synchronizers or reset synchronizers, so their wires are bounded by one core period.
+# Synthesis times the chip reset as an input of core_clk instead, which is tighter, because registers
+# whose reset follows a port under an exception get no clock gate there.
+if {[info exists ::sdc_synthesis]} {
+  set async_inputs [get_ports {span_fail_east span_fail_west span_degrade_east span_degrade_west}]
+}
 set_max_delay -ignore_clock_latency $core_period -from $async_inputs
 # no hold relation to any clock
 set_false_path -hold -from $async_inputs
