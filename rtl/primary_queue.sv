@@ -1,6 +1,7 @@
 module primary_queue (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // write stream
   input  logic [63:0] wr_data,
   input  logic        wr_sof,
@@ -62,11 +63,13 @@ module primary_queue (
   end
 
   always_ff @(posedge core_clk) begin
-    in_data <= wr_data;
-    in_sof <= wr_sof;
-    in_eof <= wr_eof;
-    in_size <= wr_size;
-    in_err <= wr_err;
+    if (wr_valid) begin
+      in_data <= wr_data;
+      in_sof <= wr_sof;
+      in_eof <= wr_eof;
+      in_size <= wr_size;
+      in_err <= wr_err;
+    end
   end
 
   // writer state
@@ -265,7 +268,8 @@ module primary_queue (
     .bist_expect (bist_expect),
     .bist_cmp    (bist_cmp),
     .bist_clear  (bist_clear),
-    .bist_fail   (bist_fail)
+    .bist_fail   (bist_fail),
+    .test_en     (scan_en)
   );
 
   // writer and descriptor slots
@@ -318,7 +322,9 @@ module primary_queue (
     end else begin
       free <= free_next;
       open_free <= open_free_next;
-      committed <= committed + 10'(write_descriptor) - 10'(issue & (reader == READ_IDLE));
+      if (write_descriptor || (issue && reader == READ_IDLE)) begin
+        committed <= committed + 10'(write_descriptor) - 10'(issue & (reader == READ_IDLE));
+      end
       empty <= (free == 10'(SIZE)) & ~in_valid & (reader == READ_IDLE) & ~issue_d1 & ~issue_d2
                & ((buffer_count == 2'd0) | ((buffer_count == 2'd1) & pop));
     end

@@ -223,11 +223,13 @@ module rpr_span #(
   end
 
   always_ff @(posedge core_clk) begin
-    transit_data <= trs_in_data;
-    transit_sof <= trs_in_sof;
-    transit_eof <= trs_in_eof;
-    transit_size <= trs_in_size;
-    transit_err <= trs_in_err;
+    if (trs_in_valid) begin
+      transit_data <= trs_in_data;
+      transit_sof <= trs_in_sof;
+      transit_eof <= trs_in_eof;
+      transit_size <= trs_in_size;
+      transit_err <= trs_in_err;
+    end
   end
 
   // configuration register
@@ -251,6 +253,11 @@ module rpr_span #(
   logic       bist_expect_q;
   logic       bist_cmp_q;
   logic       bist_clear_q;
+  logic       bist_load;
+
+  // The stage also loads while its own enable or clear is still set, so that
+  // their fall reaches the macros and none is left in BIST mode.
+  assign bist_load = bist_en | bist_clear | bist_en_q | bist_clear_q;
 
   always_ff @(posedge core_clk or negedge span_bist_rst_n) begin
     if (!span_bist_rst_n) begin
@@ -263,7 +270,7 @@ module rpr_span #(
       bist_expect_q <= 1'b0;
       bist_cmp_q <= 1'b0;
       bist_clear_q <= 1'b0;
-    end else begin
+    end else if (bist_load) begin
       bist_en_q <= bist_en;
       bist_men_q <= bist_men;
       bist_wen_q <= bist_wen;
@@ -299,6 +306,7 @@ module rpr_span #(
   primary_queue u_ptq (
     .core_clk    (core_clk),
     .rst_n       (span_rst_n),
+    .scan_en     (scan_en),
     .wr_data     (transit_data),
     .wr_sof      (transit_sof),
     .wr_eof      (transit_eof),
@@ -330,6 +338,7 @@ module rpr_span #(
   secondary_queue u_stq (
     .core_clk    (core_clk),
     .rst_n       (span_rst_n),
+    .scan_en     (scan_en),
     .wr_data     (transit_data),
     .wr_sof      (transit_sof),
     .wr_eof      (transit_eof),

@@ -272,28 +272,34 @@ module rx_unit
 
   // pipeline data
   always_ff @(posedge core_clk) begin
-    if (close_now) begin
-      s1_word.data <= 64'h0;
-      s1_word.sof <= 1'b0;
-    end else begin
-      s1_word.data <= rxf_data;
-      s1_word.sof <= rxf_sof;
+    if (enter) begin
+      if (close_now) begin
+        s1_word.data <= 64'h0;
+        s1_word.sof <= 1'b0;
+      end else begin
+        s1_word.data <= rxf_data;
+        s1_word.sof <= rxf_sof;
+      end
+      s1_word.eof <= rxf_eof || close_now || oversize;
+      s1_word.size <= (close_now || oversize) ? 3'd0 : rxf_size;
+      s1_word.err <= (rxf_eof && rxf_err) || close_now || oversize;
+      s1_cut <= close_now || oversize;
+      s1_index <= pop_index;
+      s1_fcs_keep <= fcs_keep;
     end
-    s1_word.eof <= rxf_eof || close_now || oversize;
-    s1_word.size <= (close_now || oversize) ? 3'd0 : rxf_size;
-    s1_word.err <= (rxf_eof && rxf_err) || close_now || oversize;
-    s1_cut <= close_now || oversize;
-    s1_index <= pop_index;
-    s1_fcs_keep <= fcs_keep;
 
-    s2_word <= s1_word;
-    s2_cut <= s1_cut;
-    s2_index <= s1_index;
-    s2_fcs_term <= crc32_word8_flat(32'h0, fcs_input);
+    if (s1_valid) begin
+      s2_word <= s1_word;
+      s2_cut <= s1_cut;
+      s2_index <= s1_index;
+      s2_fcs_term <= crc32_word8_flat(32'h0, fcs_input);
+    end
 
-    s3_word <= s2_word;
-    s3_cut <= s2_cut;
-    s3_index <= s2_index;
+    if (s2_valid) begin
+      s3_word <= s2_word;
+      s3_cut <= s2_cut;
+      s3_index <= s2_index;
+    end
   end
 
   // header check, first stage

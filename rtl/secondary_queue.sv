@@ -1,6 +1,7 @@
 module secondary_queue (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // write stream
   input  logic [63:0] wr_data,
   input  logic        wr_sof,
@@ -63,11 +64,13 @@ module secondary_queue (
   end
 
   always_ff @(posedge core_clk) begin
-    in_data <= wr_data;
-    in_sof <= wr_sof;
-    in_eof <= wr_eof;
-    in_size <= wr_size;
-    in_err <= wr_err;
+    if (wr_valid) begin
+      in_data <= wr_data;
+      in_sof <= wr_sof;
+      in_eof <= wr_eof;
+      in_size <= wr_size;
+      in_err <= wr_err;
+    end
   end
 
   // writer state
@@ -267,7 +270,8 @@ module secondary_queue (
     .bist_expect (bist_expect),
     .bist_cmp    (bist_cmp),
     .bist_clear  (bist_clear),
-    .bist_fail   (bist_fail[0])
+    .bist_fail   (bist_fail[0]),
+    .test_en     (scan_en)
   );
 
   sram_512x64 u_ram1 (
@@ -288,7 +292,8 @@ module secondary_queue (
     .bist_expect (bist_expect),
     .bist_cmp    (bist_cmp),
     .bist_clear  (bist_clear),
-    .bist_fail   (bist_fail[1])
+    .bist_fail   (bist_fail[1]),
+    .test_en     (scan_en)
   );
 
   sram_512x64 u_ram2 (
@@ -309,7 +314,8 @@ module secondary_queue (
     .bist_expect (bist_expect),
     .bist_cmp    (bist_cmp),
     .bist_clear  (bist_clear),
-    .bist_fail   (bist_fail[2])
+    .bist_fail   (bist_fail[2]),
+    .test_en     (scan_en)
   );
 
   // bank select after the read registers
@@ -371,7 +377,9 @@ module secondary_queue (
     end else begin
       free <= free_next;
       open_free <= open_free_next;
-      committed <= committed + 12'(write_descriptor) - 12'(issue & (reader == READ_IDLE));
+      if (write_descriptor || (issue && reader == READ_IDLE)) begin
+        committed <= committed + 12'(write_descriptor) - 12'(issue & (reader == READ_IDLE));
+      end
       over <= 13'(free) + {2'b00, threshold, 3'b000} < 13'(SIZE);
     end
   end

@@ -16,10 +16,13 @@ module sram_512x64 (
   input  logic        bist_expect,
   input  logic        bist_cmp,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+  input  logic        test_en
 );
 
   logic [63:0] macro_dout;
+  logic        read_issued;
+  logic        dout_clk;
   logic        cmp_issue;
   logic        cmp_read;
   logic        expect_issue;
@@ -46,8 +49,25 @@ module sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
+  // A read of either port opens the read register's clock in the next cycle, when the macro's data
+  // arrives, so the register keeps no logic before its D pin and holds its word between reads.
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= bist_en ? (bist_men && bist_ren) : (men && ren);
+    end
+  end
+
+  clock_gate u_dout_gate (
+    .clk     (clk),
+    .en      (read_issued),
+    .test_en (test_en),
+    .gclk    (dout_clk)
+  );
+
   // read register at the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dout_clk) begin
     dout <= macro_dout;
   end
 

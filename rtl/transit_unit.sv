@@ -88,11 +88,13 @@ module transit_unit
 
   // the fcs stomp marks the end word, since fcs bytes may already have left in the word before
   always_ff @(posedge core_clk) begin
-    trs_out_data <= data_out;
-    trs_out_sof <= rx_sof;
-    trs_out_eof <= rx_eof;
-    trs_out_size <= rx_size;
-    trs_out_err <= rx_eof && (rx_err || rx_fcs_bad);
+    if (rx_valid) begin
+      trs_out_data <= data_out;
+      trs_out_sof <= rx_sof;
+      trs_out_eof <= rx_eof;
+      trs_out_size <= rx_size;
+      trs_out_err <= rx_eof && (rx_err || rx_fcs_bad);
+    end
   end
 
 endmodule
