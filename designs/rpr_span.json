@@ -54,7 +54,7 @@
     ],
     "data": [],
     "defines": {
-      "CHIP_ID_HEX": "52505220"
+      "CHIP_ID_HEX": "52505230"
     },
     "seconds": 40,
     "plusargs": [

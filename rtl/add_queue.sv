@@ -33,7 +33,8 @@ module add_queue (
   input  logic        bist_expect,
   input  logic        bist_cmp,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+  input  logic        scan_en
 );
 
   localparam int PREFETCH = 2;
@@ -51,6 +52,7 @@ module add_queue (
   logic [7:0]  descriptor_addr;
   logic [15:0] descriptor;
   logic [8:0]  commit_ptr [2];
+  logic        pointer_moved;
   logic        write_word;
   logic        write_half;
   logic [7:0]  write_addr;
@@ -102,6 +104,7 @@ module add_queue (
   logic        bist_expect_q;
   logic        bist_cmp_q;
   logic        bist_clear_q;
+  logic        bist_load;
 
   // the writer leaves two idle cycles after an end word (its next lookup), so the
   // descriptor write never meets a data word
@@ -145,13 +148,23 @@ module add_queue (
     end
   end
 
+  // The free counts are taken again only in the cycle after a pointer moved, the only time they
+  // can change.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_moved <= 1'b0;
+    end else begin
+      pointer_moved <= any_grant || (write_word && wr_eof);
+    end
+  end
+
   // free words behind committed frames, since admission lets no frame start while
   // another is open
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       free0 <= 9'd256;
       free1 <= 9'd256;
-    end else begin
+    end else if (pointer_moved) begin
       free0 <= 9'd256 - (commit_ptr[0] - read_ptr[0]);
       free1 <= 9'd256 - (commit_ptr[1] - read_ptr[1]);
     end
@@ -225,7 +238,8 @@ module add_queue (
     .bist_expect (bist_expect_q),
     .bist_cmp    (bist_cmp_q),
     .bist_clear  (bist_clear_q),
-    .bist_fail   (bist_fail)
+    .bist_fail   (bist_fail),
+    .test_en     (scan_en)
   );
 
   // reader state, the next read address counted ahead so a grant only selects it
@@ -353,6 +367,10 @@ module add_queue (
   assign addq1_valid = head_valid[1];
 
   // bist bus register
+  // The stage loads while the enable or the clear is on at its input or at its output, so the clear
+  // reaches the macro and the falling enable is taken after the run.
+  assign bist_load = bist_en || bist_clear || bist_en_q || bist_clear_q;
+
   always_ff @(posedge core_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_en_q <= 1'b0;
@@ -361,7 +379,7 @@ module add_queue (
       bist_ren_q <= 1'b0;
       bist_cmp_q <= 1'b0;
       bist_clear_q <= 1'b0;
-    end else begin
+    end else if (bist_load) begin
       bist_en_q <= bist_en;
       bist_men_q <= bist_men;
       bist_wen_q <= bist_wen;
@@ -372,9 +390,11 @@ module add_queue (
   end
 
   always_ff @(posedge core_clk) begin
-    bist_addr_q <= bist_addr;
-    bist_data_q <= bist_data;
-    bist_expect_q <= bist_expect;
+    if (bist_load) begin
+      bist_addr_q <= bist_addr;
+      bist_data_q <= bist_data;
+      bist_expect_q <= bist_expect;
+    end
   end
 
 endmodule

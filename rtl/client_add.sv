@@ -40,7 +40,8 @@ module client_add
   input  logic        bist_expect,
   input  logic        bist_cmp,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+  input  logic        scan_en
 );
 
   localparam logic [2:0] STATE_IDLE = 3'd0;
@@ -131,6 +132,7 @@ module client_add
   logic        bist_expect_q;
   logic        bist_cmp_q;
   logic        bist_clear_q;
+  logic        bist_load;
 
   // input word
   assign in_bytes = (in_eof && in_size != 3'd0) ? {1'b0, in_size} : 4'd8;
@@ -445,10 +447,15 @@ module client_add
     .bist_expect (bist_expect_q),
     .bist_cmp    (bist_cmp_q),
     .bist_clear  (bist_clear_q),
-    .bist_fail   (bist_fail)
+    .bist_fail   (bist_fail),
+    .test_en     (scan_en)
   );
 
   // bist bus register
+  // The stage loads while the enable or the clear is on at its input or at its output, so the clear
+  // reaches the macro and the falling enable is taken after the run.
+  assign bist_load = bist_en || bist_clear || bist_en_q || bist_clear_q;
+
   always_ff @(posedge core_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       bist_en_q <= 1'b0;
@@ -457,7 +464,7 @@ module client_add
       bist_ren_q <= 1'b0;
       bist_cmp_q <= 1'b0;
       bist_clear_q <= 1'b0;
-    end else begin
+    end else if (bist_load) begin
       bist_en_q <= bist_en;
       bist_men_q <= bist_men;
       bist_wen_q <= bist_wen;
@@ -468,9 +475,11 @@ module client_add
   end
 
   always_ff @(posedge core_clk) begin
-    bist_addr_q <= bist_addr;
-    bist_data_q <= bist_data;
-    bist_expect_q <= bist_expect;
+    if (bist_load) begin
+      bist_addr_q <= bist_addr;
+      bist_data_q <= bist_data;
+      bist_expect_q <= bist_expect;
+    end
   end
 
 endmodule

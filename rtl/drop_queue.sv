@@ -35,7 +35,8 @@ module drop_queue (
   input  logic        bist_expect,
   input  logic        bist_cmp,
   input  logic        bist_clear,
-  output logic        bist_fail
+  output logic        bist_fail,
+  input  logic        scan_en
 );
 
   typedef enum logic [1:0] {
@@ -125,6 +126,7 @@ module drop_queue (
   logic        bist_expect_q;
   logic        bist_cmp_q;
   logic        bist_clear_q;
+  logic        bist_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,7 +294,7 @@ module drop_queue (
       request_addr <= {1'b1, descriptor_pending[1] ? base[1][7:0] : target[1][7:0]};
       request_din <= descriptor_pending[1] ?
                      {48'd0, frame_class[1], frame_we[1], 2'b00, length[1]} : head_data[1];
-    end else begin
+    end else if (read_grant) begin
       request_addr <= {read_half, read_ptr[read_half][7:0]};
     end
   end
@@ -407,6 +409,10 @@ module drop_queue (
   end
 
   // bist bus register of the south strip
+  // The stage loads while the enable or the clear is on at its input or at its output, so the clear
+  // reaches the macro and the falling enable is taken after the run.
+  assign bist_load = bist_en || bist_clear || bist_en_q || bist_clear_q;
+
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       bist_en_q <= 1'b0;
@@ -418,7 +424,7 @@ module drop_queue (
       bist_expect_q <= 1'b0;
       bist_cmp_q <= 1'b0;
       bist_clear_q <= 1'b0;
-    end else begin
+    end else if (bist_load) begin
       bist_en_q <= bist_en;
       bist_men_q <= bist_men;
       bist_wen_q <= bist_wen;
@@ -449,7 +455,8 @@ module drop_queue (
     .bist_expect (bist_expect_q),
     .bist_cmp    (bist_cmp_q),
     .bist_clear  (bist_clear_q),
-    .bist_fail   (bist_fail)
+    .bist_fail   (bist_fail),
+    .test_en     (scan_en)
   );
 
 endmodule

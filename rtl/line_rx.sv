@@ -14,7 +14,8 @@ module line_rx (
   output logic        out_err,
   output logic        out_valid,
   input  logic        out_ready,
-  input  logic        out_closed
+  input  logic        out_closed,
+  input  logic        scan_en
 );
 
   localparam logic [7:0] CHAR_START = 8'hFB;
@@ -39,6 +40,10 @@ module line_rx (
   logic        push_eof;
   logic        push_err;
   logic        held;
+  logic [7:0]  lane_load;
+  logic [7:0]  lane_clk;
+  logic        out_load;
+  logic        out_clk;
 
   // input register at the pads, reset to idle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,15 +106,20 @@ module line_rx (
 
   // byte store: each byte lane of the word has its own write enable from the byte count, most
   // significant lane first. The first byte after a full word also clears the lower lanes.
-  always_ff @(posedge clk) begin
-    if (is_byte) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (word_bytes[2:0] == 3'(7 - lane)) begin
-          word[lane] <= in_data;
-        end else if (word_bytes == 4'd8) begin
-          word[lane] <= 8'd0;
-        end
-      end
+  // The lanes and the output word have no reset, and synthesis infers no gate behind this domain's
+  // reset synchronizer, so their gates are placed here.
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
+    assign lane_load[lane] = is_byte && ((word_bytes[2:0] == 3'(7 - lane)) || (word_bytes == 4'd8));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (lane_load[lane]),
+      .test_en (scan_en),
+      .gclk    (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      word[lane] <= (word_bytes[2:0] == 3'(7 - lane)) ? in_data : 8'd0;
     end
   end
 
@@ -128,9 +138,21 @@ module line_rx (
     end
   end
 
+  assign out_load = push && !held;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= word;
+  end
+
   always_ff @(posedge clk) begin
-    if (push && !held) begin
-      out_data <= word;
+    if (out_load) begin
       out_sof <= word_first;
       out_eof <= push_eof;
       out_size <= word_bytes[2:0];

@@ -10,7 +10,8 @@ module line_tx (
   output logic        in_ready,
   input  logic        in_closed,
   output logic [7:0]  tx_data,
-  output logic        tx_ctl
+  output logic        tx_ctl,
+  input  logic        scan_en
 );
 
   localparam logic [7:0] CHAR_START = 8'hFB;
@@ -28,6 +29,7 @@ module line_tx (
   state_t      state;
   logic        gap;
   logic [63:0] word;
+  logic        word_clk;
   logic        word_eof;
   logic        word_err;
   logic [2:0]  last_byte;
@@ -49,9 +51,21 @@ module line_tx (
   assign skip = (state == IDLE) & in_valid & ~in_sof;
   assign in_ready = load | skip;
 
+  // The word has no reset, and synthesis infers no gate behind this domain's reset synchronizer, so
+  // its gate is placed here.
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= in_data;
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      word <= in_data;
       word_eof <= in_eof;
       word_err <= in_err;
       last_byte <= in_eof ? in_size - 3'd1 : 3'd7;

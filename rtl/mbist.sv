@@ -43,6 +43,8 @@ module mbist (
   logic [8:0]  march_addr;
   logic        second_op;
   logic        accept;
+  logic        run;
+  logic        finish;
   logic        two_ops;
   logic        last_op;
   logic        op_read;
@@ -51,6 +53,11 @@ module mbist (
 
   assign accept = start && (state == IDLE) && datapath_reset;
   assign wait_over = wait_count == 4'd1;
+  assign finish = (state == DRAIN) && wait_over;
+
+  // The registers load from the accepting cycle to the end of the run, so the bus clear and the
+  // result reset both happen in the accepting cycle.
+  assign run = accept || busy;
 
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0
   assign two_ops = (element != 3'd0) && (element != 3'd5);
@@ -65,7 +72,7 @@ module mbist (
       element <= '0;
       march_addr <= '0;
       second_op <= 1'b0;
-    end else begin
+    end else if (run) begin
       case (state)
         IDLE: begin
           if (accept) begin
@@ -134,7 +141,7 @@ module mbist (
       bist_expect <= 1'b0;
       bist_cmp <= 1'b0;
       bist_clear <= 1'b0;
-    end else begin
+    end else if (run) begin
       bist_en <= (state == ENTER) || (state == MARCH) || (state == LEAVE);
       bist_men <= state == MARCH;
       bist_wen <= (state == MARCH) && !op_read;
@@ -152,23 +159,24 @@ module mbist (
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      refused <= 1'b0;
       result <= '0;
+    end else if (run) begin
+      busy <= !finish;
+      done <= finish;
+      result <= finish ? bist_fail : '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
       done_event <= 1'b0;
     end else begin
-      done_event <= 1'b0;
+      done_event <= finish;
       if (accept) begin
-        busy <= 1'b1;
-        done <= 1'b0;
         refused <= 1'b0;
-        result <= '0;
       end else if (start && (state == IDLE)) begin
         refused <= 1'b1;
-      end else if ((state == DRAIN) && wait_over) begin
-        busy <= 1'b0;
-        done <= 1'b1;
-        result <= bist_fail;
-        done_event <= 1'b1;
       end
     end
   end

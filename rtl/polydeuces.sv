@@ -347,7 +347,8 @@ module polydeuces (
     .out_err       (rx_west_word[69]),
     .out_valid     (rx_west_valid),
     .out_ready     (rx_west_ready),
-    .out_closed    (rx_west_closed)
+    .out_closed    (rx_west_closed),
+    .scan_en       (scan_en_p2c)
   );
 
   cdc_fifo #(
@@ -388,7 +389,8 @@ module polydeuces (
     .out_err       (rx_east_word[69]),
     .out_valid     (rx_east_valid),
     .out_ready     (rx_east_ready),
-    .out_closed    (rx_east_closed)
+    .out_closed    (rx_east_closed),
+    .scan_en       (scan_en_p2c)
   );
 
   cdc_fifo #(
@@ -429,7 +431,8 @@ module polydeuces (
     .out_err       (rx_add_word[69]),
     .out_valid     (rx_add_valid),
     .out_ready     (rx_add_ready),
-    .out_closed    (rx_add_closed)
+    .out_closed    (rx_add_closed),
+    .scan_en       (scan_en_p2c)
   );
 
   cdc_fifo #(
@@ -487,7 +490,8 @@ module polydeuces (
     .in_ready  (tx_west_ready),
     .in_closed (tx_west_closed),
     .tx_data   (west_tx_data_c2p),
-    .tx_ctl    (west_tx_ctl_c2p)
+    .tx_ctl    (west_tx_ctl_c2p),
+    .scan_en   (scan_en_p2c)
   );
 
   // east transmit
@@ -524,7 +528,8 @@ module polydeuces (
     .in_ready  (tx_east_ready),
     .in_closed (tx_east_closed),
     .tx_data   (east_tx_data_c2p),
-    .tx_ctl    (east_tx_ctl_c2p)
+    .tx_ctl    (east_tx_ctl_c2p),
+    .scan_en   (scan_en_p2c)
   );
 
   // client drop transmit
@@ -561,7 +566,8 @@ module polydeuces (
     .in_ready  (tx_drop_ready),
     .in_closed (tx_drop_closed),
     .tx_data   (drop_line_data),
-    .tx_ctl    (drop_ctl_c2p)
+    .tx_ctl    (drop_ctl_c2p),
+    .scan_en   (scan_en_p2c)
   );
 
   // configuration and status
@@ -920,7 +926,8 @@ module polydeuces (
     .bist_expect       (bist_expect),
     .bist_cmp          (bist_cmp),
     .bist_clear        (bist_clear),
-    .bist_fail         (bist_fail[10])
+    .bist_fail         (bist_fail[10]),
+    .scan_en           (scan_en_p2c)
   );
 
   add_queue u_add_queue (
@@ -958,7 +965,8 @@ module polydeuces (
     .bist_expect   (bist_expect),
     .bist_cmp      (bist_cmp),
     .bist_clear    (bist_clear),
-    .bist_fail     (bist_fail[8])
+    .bist_fail     (bist_fail[8]),
+    .scan_en       (scan_en_p2c)
   );
 
   add_admission u_add_admission (
@@ -1017,7 +1025,8 @@ module polydeuces (
     .bist_expect   (bist_expect),
     .bist_cmp      (bist_cmp),
     .bist_clear    (bist_clear),
-    .bist_fail     (bist_fail[9])
+    .bist_fail     (bist_fail[9]),
+    .scan_en       (scan_en_p2c)
   );
 
   assign evt_ringlet0[13] = evt_dropq_full[0];

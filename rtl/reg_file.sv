@@ -39,7 +39,7 @@ module reg_file (
 
   // the revision byte is the all-layer revision over the metal revision
   localparam logic [23:0] CHIP_ID = 24'h52_5052;
-  localparam logic [3:0] BASE_REVISION = 4'h2;
+  localparam logic [3:0] BASE_REVISION = 4'h3;
   localparam logic [3:0] METAL_REVISION = 4'h0;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -66,6 +66,7 @@ module reg_file (
   logic        steer_pending;
   logic        steer_command;
   logic [31:0] ringlet_events;
+  logic        ringlet_load;
   logic [3:0]  client_events;
   logic [31:0] ringlet_clear;
   logic [3:0]  client_clear;
@@ -202,16 +203,26 @@ module reg_file (
     assign client_clear[i] = host_write && (host_addr == 8'h40 + 8'(i));
   end
 
+  // The ringlet stage loads only while a pulse is at its input or still held. Every event port is
+  // driven by a register, so this enable reaches the stage's clock gate early in the cycle.
+  assign ringlet_load = |{evt_ringlet1, evt_ringlet0} || |ringlet_events;
+
   // event pulses are registered first because they come from every part
   // of the die; a pulse at the port in the cycle of a clearing write is
   // dropped there, so the write wins as if the counter took it directly
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ringlet_events <= '0;
+    end else if (ringlet_load) begin
+      ringlet_events <= {evt_ringlet1, evt_ringlet0} & ~ringlet_clear;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       client_events <= '0;
       dropped_event <= 1'b0;
     end else begin
-      ringlet_events <= {evt_ringlet1, evt_ringlet0} & ~ringlet_clear;
       client_events <= evt_client & ~client_clear;
       dropped_event <= evt_add_dropped && !client_clear[1];
     end
@@ -263,17 +274,17 @@ module reg_file (
   assign prot_status = {prot_request_pending, prot_wrap_state_west, prot_wrap_state_east, prot_degrade[1], prot_degrade[0], prot_span_fail[1], prot_span_fail[0]};
 
   // The read multiplexer has two registered levels. The counters are picked
-  // within groups of eight every cycle (host_addr holds between requests,
-  // so the pick at the read edge is the one used), and the group or any
-  // other register one cycle later, which the SPI transfer leaves ample
-  // time for.
+  // within groups of eight at the read edge, and the group or any other
+  // register one cycle later, which the SPI transfer leaves ample time for.
   logic [3:0][31:0] read_group;
   logic [7:0]       read_addr;
   logic             read_pending;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      read_group[g] <= ringlet_count[{2'(g), host_addr[2:0]}];
+    if (host_read) begin
+      for (int g = 0; g < 4; g++) begin
+        read_group[g] <= ringlet_count[{2'(g), host_addr[2:0]}];
+      end
     end
   end
 
