@@ -168,7 +168,8 @@ proc add_region {name box patterns} {
         if {![$driver isOutputSignal]} continue
         set cell [$driver getInst]
         set master [$cell getMaster]
-        if {[dict exists $members [$cell getName]] || [$master isBlock] || [$master isPad] || [$master isSequential]} continue
+        if {[dict exists $members [$cell getName]] || [$master isBlock] || [$master isPad]
+            || ([$master isSequential] && ![is_clock_gate $master])} continue
         if {[feeds_only $cell $members]} {
           dict set members [$cell getName] $cell
           lappend queue $cell
@@ -180,6 +181,11 @@ proc add_region {name box patterns} {
     $group addInst $inst
   }
   dict size $members
+}
+
+# Synthesis names the gates that it infers after no module, so a region takes a gate in by its loads.
+proc is_clock_gate {master} {
+  return [string match *lgcp* [$master getName]]
 }
 
 proc feeds_only {cell members} {

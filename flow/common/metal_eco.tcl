@@ -36,9 +36,9 @@ proc eco_spare_free {inst} {
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {$net ne "NULL"} { return 0 }
-    } elseif {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && $net ne "NULL"
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK SCE} && $net ne "NULL"
               && ![string match spare_g*_low_* [$net getName]]} {
-      # the spare flop's clock is on the tree from the start
+      # the spare flop's and the spare gate's clock, and the gate's test enable, are joined from the start
       continue
     } elseif {$net eq "NULL" || ![string match spare_g*_low_* [$net getName]]} {
       return 0

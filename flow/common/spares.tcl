@@ -113,13 +113,20 @@ proc spare_group_sites {bin_um reach_um} {
   return $sites
 }
 
-# the net that clocks the most registers
+# the net that clocks the most registers, other than a clock gate's output
 proc spare_clock_net {clock_pin} {
   set loads {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isSequential]} continue
     set iterm [$inst findITerm $clock_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set gated 0
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$gated} continue
     dict incr loads [[$iterm getNet] getName]
   }
   set best ""
@@ -205,4 +212,52 @@ proc keep_revision_cells {pattern} {
     }
   }
   return $kept
+}
+
+# The spare clock gate joins the group nearest the core's centre. Its clock is a leaf of the main tree and
+# its test enable is on scan_en from the start, its enable is on a tie-low cell of its own and its output
+# is open, so that a change gives a spare group a gated clock by cutting the enable from its tie.
+proc place_spare_gate {sites master clock_pin test_net} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set cx [expr {([$core xMin] + [$core xMax]) / 2}]
+  set cy [expr {([$core yMin] + [$core yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set number 0
+  foreach site $sites {
+    lassign $site x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $number
+      set best_distance $distance
+    }
+    incr number
+  }
+  lassign [lindex $sites $best] x y
+
+  set gate [odb::dbInst_create $block [$db findMaster $master] spare_g${best}_cgate_0]
+  [$gate findITerm $clock_pin] connect [spare_clock_net $clock_pin]
+  [$gate findITerm SCE] connect [$block findNet $test_net]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_g${best}_tie_cgate]
+  set net [odb::dbNet_create $block spare_g${best}_low_cgate]
+  [$tie findITerm L_LO] connect $net
+  [$gate findITerm GATE] connect $net
+  $net setDoNotTouch 1
+  foreach inst [list $gate $tie] {
+    $inst setDoNotTouch 1
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        foreach inst [list $gate $tie] {
+          [lindex [$region getGroups] 0] addInst $inst
+        }
+      }
+    }
+  }
+  return [$gate getName]
 }

@@ -1,9 +1,9 @@
 # Cells that repairs and the tree builder add join no region, and the legalizer keeps every other cell out
 # of a region, so the buffers of nets inside one stood at its edge, below the north strip in the central
 # channel's mouth. Each cell that feeds only members of a region's group joins the group, through chains of
-# such cells, before the cells are legalized. Registers, blocks and pads keep their place, and so do the
-# buffers that a block's output drives, which stand at its pin against the pin's load limit. Returns the
-# count.
+# such cells, before the cells are legalized. Clock gates join too, since synthesis names the gates that
+# it infers after no module. Other registers, blocks and pads keep their place, and so do the buffers
+# that a block's output drives, which stand at its pin against the pin's load limit. Returns the count.
 proc join_region_feeders {} {
   set joined 0
   foreach region [[ord::get_db_block] getRegions] {
@@ -22,7 +22,8 @@ proc join_region_feeders {} {
             set cell [$driver getInst]
             set master [$cell getMaster]
             if {[dict exists $members [$cell getName]] || [$cell getGroup] ne "NULL" || [$master isBlock]
-                || [$master isPad] || [$master isSequential] || [$cell getPlacementStatus] in {FIRM LOCKED FIXED}} continue
+                || [$master isPad] || ([$master isSequential] && ![string match *lgcp* [$master getName]])
+                || [$cell getPlacementStatus] in {FIRM LOCKED FIXED}} continue
             if {![loads_inside $cell $members] || [block_driven $cell]} continue
             dict set members [$cell getName] 1
             $group addInst $cell

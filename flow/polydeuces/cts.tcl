@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. common trees.tcl]
 # The partitions' clock pins are sinks whose insertion delay comes from their timing views, and the tree
 # builder balances the top's registers against it.
 estimate_parasitics -placement
-build_clock_tree $cts_cluster_size $cts_max_skew $cts_buffers
+build_clock_tree $cts_cluster_size $cts_max_skew $cts_buffers $cts_ndr_levels
 
 # The add_ready register sits by its pad, about 1 mm from the add_clk root, and its output is timed
 # against add_clk at the client. A branch of its own from the root buffer, repeated every 300 um, lets it

@@ -62,6 +62,8 @@ puts "regions: [join_region_feeders] cells joined"
 # that their buffers have spares within reach too.
 set spare_sites [spare_group_sites $spare_bin $spare_reach]
 puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
+set scan_enable [[[[ord::get_db_block] findInst u_pad_scan_en] findITerm p2c] getNet]
+puts "spares: clock gate [place_spare_gate $spare_sites sg13g2_slgcp_1 CLK [$scan_enable getName]]"
 detailed_placement
 global_connect
 estimate_parasitics -placement

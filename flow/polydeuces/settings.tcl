@@ -119,6 +119,9 @@ set cts_max_skew 0.15
 # The sign-off limit on clock-pin slew is 150 ps at the typical corner. With the smallest buffers the
 # leaves in the north strip reached 205 ps, so the tree takes the two larger ones.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+# With the gates, the tree has some 1,700 buffers, and double spacing on half its levels overflowed the
+# global route in the north strip and beside the east partition. Only the root levels keep the rule.
+set cts_ndr_levels root_only
 # Hold into the SRAMs has been seen to need 0.1 ns in hand at sign-off, and the repair takes one margin
 # for every end.
 set hold_margin 0.1

@@ -31,6 +31,7 @@ repair_timing -setup
 # that their buffers have spares within reach too.
 set spare_sites [spare_group_sites $spare_bin $spare_reach]
 puts "spares: [place_spare_groups $spare_sites $spare_masters sg13g2_tielo L_LO 8 CLK] cells in [llength $spare_sites] groups"
+puts "spares: clock gate [place_spare_gate $spare_sites sg13g2_slgcp_1 CLK scan_en]"
 detailed_placement
 global_connect
 estimate_parasitics -placement
