@@ -1,6 +1,7 @@
-# The project's own simulation checks: the four-state reset check of the chip, the scan shift through
-# every chain and the memory BIST run. Each bench runs in four states from an unknown start, with the
-# kit's cell, pad and SRAM models and no specify paths; only exit 0 with the bench's PASS line passes.
+# The project's own simulation checks: the four-state reset check of the chip, the partitions'
+# configuration copy and the counter clear on the RTL, the scan shift through every chain and the memory
+# BIST run. Each bench runs in four states from an unknown start, with the kit's cell, pad and SRAM models
+# and no specify paths; only exit 0 with the bench's PASS line passes.
 CHECKS_DIR := build/checks
 CHECKS_THREADS ?= 4
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -12,14 +13,15 @@ CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) +defin
   $(CHECKS_MODELS)
 
 .PHONY: checks checks-selftest fourstate-rtl fourstate-netlist fourstate-final fourstate-selftest
+.PHONY: config-copy-rtl config-copy-selftest counter-clear-rtl counter-clear-selftest
 .PHONY: scan-sim-rpr_span scan-sim-polydeuces scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces
 .PHONY: scan-final-rpr_span scan-final-polydeuces scan-final-selftest-rpr_span scan-final-selftest-polydeuces
 .PHONY: bist-final bist-final-selftest
 
-checks: fourstate-rtl fourstate-netlist fourstate-final scan-sim-rpr_span scan-sim-polydeuces \
-  scan-final-rpr_span scan-final-polydeuces bist-final
-checks-selftest: fourstate-selftest scan-sim-selftest-rpr_span scan-sim-selftest-polydeuces \
-  scan-final-selftest-rpr_span scan-final-selftest-polydeuces bist-final-selftest
+checks: fourstate-rtl fourstate-netlist fourstate-final config-copy-rtl counter-clear-rtl scan-sim-rpr_span \
+  scan-sim-polydeuces scan-final-rpr_span scan-final-polydeuces bist-final
+checks-selftest: fourstate-selftest config-copy-selftest counter-clear-selftest scan-sim-selftest-rpr_span \
+  scan-sim-selftest-polydeuces scan-final-selftest-rpr_span scan-final-selftest-polydeuces bist-final-selftest
 
 # The netlists and layouts are taken as they stand. They are never prerequisites, because their rules
 # would rebuild a stale layout or synthesis in the shared build folder.
@@ -70,6 +72,45 @@ fourstate-selftest: $(RTL_FILES) checks/fourstate_tb.sv
 	sed -i '/if (!rst_n) begin/,/end else begin/{/^\s*tx_ctl <= 1.b1;/d}' $(FOURSTATE_BAD)/rtl/line_tx.sv
 	! cmp -s rtl/line_tx.sv $(FOURSTATE_BAD)/rtl/line_tx.sv
 	$(call run_bad_bench,$(FOURSTATE_BAD),fourstate_tb,checks/fourstate_tb.sv $(addprefix $(FOURSTATE_BAD)/,$(RTL_FILES)),FOURSTATE,,east_tx_ctl unknown)
+
+# The partitions' STQ threshold copies against the register file after a datapath reset, a BIST run and a
+# write in reset
+config-copy-rtl: $(RTL_FILES) checks/config_copy_tb.sv checks/spi_host.svh
+	$(call run_bench,$(CHECKS_DIR)/config_copy_rtl,config_copy_tb,checks/config_copy_tb.sv $(RTL_FILES),COPY,)
+
+# The copy loads only in the cycle after the register file's value changes, as a clock gate enabled by
+# the host write would, so it keeps its reset value after a datapath reset.
+CONFIG_COPY_BAD := $(CHECKS_DIR)/config_copy_bad
+config-copy-selftest: $(RTL_FILES) checks/config_copy_tb.sv checks/spi_host.svh checks/copy_on_write.sed
+	rm -rf $(CONFIG_COPY_BAD)
+	mkdir -p $(CONFIG_COPY_BAD)/rtl
+	cp $(RTL_FILES) $(CONFIG_COPY_BAD)/rtl/
+	sed -i -f checks/copy_on_write.sed $(CONFIG_COPY_BAD)/rtl/rpr_span.sv
+	test $$(diff rtl/rpr_span.sv $(CONFIG_COPY_BAD)/rtl/rpr_span.sv | grep -c '^>') -eq 13
+	$(call run_bad_bench,$(CONFIG_COPY_BAD),config_copy_tb,checks/config_copy_tb.sv $(addprefix $(CONFIG_COPY_BAD)/,$(RTL_FILES)),COPY,,west copy 20 after a datapath reset)
+
+# A clearing write in the cycle of an event, in the cycle after it and two cycles after it, for one
+# counter of each partition, at the register file's inputs
+counter-clear-rtl: $(RTL_FILES) checks/counter_clear_tb.sv checks/spi_host.svh
+	$(call run_bench,$(CHECKS_DIR)/counter_clear_rtl,counter_clear_tb,checks/counter_clear_tb.sv $(RTL_FILES),CLEAR,)
+
+# Three copies of the register file: events registered without the clear's mask, events passing one more
+# register after the masked one, and counters taking the events straight from the ports.
+COUNTER_CLEAR_BAD := $(CHECKS_DIR)/counter_clear_unmasked $(CHECKS_DIR)/counter_clear_late $(CHECKS_DIR)/counter_clear_early
+counter-clear-selftest: $(RTL_FILES) checks/counter_clear_tb.sv checks/spi_host.svh checks/late_event_stage.sed
+	rm -rf $(COUNTER_CLEAR_BAD)
+	for folder in $(COUNTER_CLEAR_BAD); do mkdir -p $$folder/rtl && cp $(RTL_FILES) $$folder/rtl/; done
+	sed -i 's/^\(\s*ringlet_events <= {evt_ringlet1, evt_ringlet0}\) & ~ringlet_clear;/\1;/' \
+	  $(CHECKS_DIR)/counter_clear_unmasked/rtl/reg_file.sv
+	test $$(diff rtl/reg_file.sv $(CHECKS_DIR)/counter_clear_unmasked/rtl/reg_file.sv | grep -c '^>') -eq 1
+	sed -i -f checks/late_event_stage.sed $(CHECKS_DIR)/counter_clear_late/rtl/reg_file.sv
+	test $$(diff rtl/reg_file.sv $(CHECKS_DIR)/counter_clear_late/rtl/reg_file.sv | grep -c '^>') -eq 5
+	sed -i -e 's/^  logic \[31:0\] ringlet_events;$$/&\n  wire [31:0] port_events = {evt_ringlet1, evt_ringlet0};/' \
+	  -e 's/else if (ringlet_events\[i\])/else if (port_events[i])/' $(CHECKS_DIR)/counter_clear_early/rtl/reg_file.sv
+	test $$(diff rtl/reg_file.sv $(CHECKS_DIR)/counter_clear_early/rtl/reg_file.sv | grep -c '^>') -eq 2
+	$(call run_bad_bench,$(CHECKS_DIR)/counter_clear_unmasked,counter_clear_tb,checks/counter_clear_tb.sv $(addprefix $(CHECKS_DIR)/counter_clear_unmasked/,$(RTL_FILES)),CLEAR,,clear in the cycle of the event: read 00000001)
+	$(call run_bad_bench,$(CHECKS_DIR)/counter_clear_late,counter_clear_tb,checks/counter_clear_tb.sv $(addprefix $(CHECKS_DIR)/counter_clear_late/,$(RTL_FILES)),CLEAR,,clear in the cycle after the event: read 00000001)
+	$(call run_bad_bench,$(CHECKS_DIR)/counter_clear_early,counter_clear_tb,checks/counter_clear_tb.sv $(addprefix $(CHECKS_DIR)/counter_clear_early/,$(RTL_FILES)),CLEAR,,read 1 cycle after the event: read 00000002)
 
 # Scan chains as the layout stages have them: the partition's two segments, then the top's four chains,
 # each a top segment followed by a partition segment. The shift runs on the netlists of the same stages.
