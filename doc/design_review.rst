@@ -472,3 +472,85 @@ the revision cells of HR-1.
      - minor
      - The three-move case is a case of ``+test=wrap``; the egress and wrap link models get the hold.
      - the FC-2 and FC-4 rows above
+
+Review of clock gating, release 1.3
+-----------------------------------
+
+Release 1.3 gates the clocks of the registers that load rarely, to meet the power targets of
+*Polydeuces-RPR specification* (Clock gating and power). The plan for it was reviewed before the RTL
+changed. Each finding below is a case in which a gate, placed as the plan first had it, changes what
+the chip does or how it is laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CG-1
+     - BIST registers gated on the run miss its edges. With the controller gated on busy, the clear of
+       the fail bits never leaves, so a run after a failing run reports the old fail bits. A partition's
+       bus stage gated on its incoming BIST enable never loads the enable's fall, so its macros stay in
+       BIST mode and the queues lose every frame.
+     - serious
+     - The controller loads from the accepted start until its inputs and outputs are idle, and a bus
+       stage loads while the BIST enable or clear is active at its input or its output.
+     - bench ``+test=bist +bist_faults`` on the RTL and every netlist
+   * - CG-2
+     - The partition's copy of the STQ threshold returns to 0x20 on the core datapath reset, while the
+       register file keeps the host's 0x40. Gated on the host's write, the copy is not loaded again, so
+       the partition works with the wrong threshold.
+     - medium
+     - Registers that copy configuration across a reset boundary are not gated, and the copy reloads in
+       every cycle.
+     - ``make config-copy-rtl`` (threshold 0x40, a datapath reset, a BIST run and a write in reset,
+       both partitions' copies against the register file) and ``make config-copy-selftest``
+   * - CG-3
+     - An event delayed by a stage escapes a clear. An event at a partition's event port in the cycle
+       before a clearing write is counted after the clear if the added stage is not masked, so the
+       counter reads 1 where *Polydeuces-RPR interface* gives 0.
+     - minor
+     - The clearing write masks the event in every stage between the port and the counter.
+     - ``make counter-clear-rtl`` (a clear in the cycle of the event, one and two cycles after it, on
+       a counter of each partition) and ``make counter-clear-selftest``
+   * - CG-4
+     - A gate shared by registers far apart, such as one BIST enable for the controller in the north
+       strip and a bus stage in the south strip, puts a long gated clock and a long enable net across
+       the die.
+     - minor
+     - A gate is shared only within one floorplan region.
+     - the clock tree report and sign-off's clocks check
+   * - CG-5
+     - The plan said that the interface stays as it is, but the ID register's reset value and the
+       counters' timing against their events change.
+     - minor
+     - Those two are the only changes to the interface. Its ID row gives 0x52505230, and Counters gives
+       the cycles of a read and of a clear against an event.
+     - the interface's ID and counter rows, read against the benches' chip ID and
+       ``make counter-clear-rtl``, which checks the read two cycles after an event and the clear rule
+
+The new cases were run on the release 1.2 RTL, which already behaves as the fixes require, and on
+copies of it that each carry one fault:
+
+=============================== ====================================== =======================================
+Run                             Input                                  Result
+=============================== ====================================== =======================================
+``make config-copy-rtl``        release 1.2 RTL                        pass
+``make config-copy-selftest``   copy loaded only after a change of the fails: both copies read 0x20 after the
+                                register file's value                  datapath reset, the BIST run and the
+                                                                       write in reset
+``make counter-clear-rtl``      release 1.2 RTL                        pass
+``make counter-clear-selftest`` event stage without the clear's mask   fails: 1 after a clear in the cycle of
+                                                                       the event
+``make counter-clear-selftest`` an unmasked stage after the masked one fails: 1 after a clear in the cycle
+                                                                       after the event, and a read two cycles
+                                                                       after the event misses it
+``make counter-clear-selftest`` counters fed from the ports without a  fails: a read one cycle after the event
+                                stage                                  returns it
+=============================== ====================================== =======================================
+
+Not yet run: the cases on the release 1.3 RTL, the bench runs of CG-1 and the clock tree report of
+CG-4.

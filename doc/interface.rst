@@ -284,7 +284,7 @@ read-only registers are ignored.
 ==== ============== ==== ============ ========================================================================
 Addr Name           Type Reset        Bits
 ==== ============== ==== ============ ========================================================================
-00   ID             RO   0x52505220   [31:8] chip identifier 0x525052, [7:4] all-layer revision, [3:0] metal
+00   ID             RO   0x52505230   [31:8] chip identifier 0x525052, [7:4] all-layer revision, [3:0] metal
                                       revision
 01   CONTROL        RW   0            soft resets, 1 holds the domain in reset: [0] east receive, [1] west
                                       receive, [2] add, [3] line, [4] core datapath
@@ -353,6 +353,22 @@ k  Name              Counts
 15 added             client frames written whole into the ringlet's half of the add queue
 == ================= ========================================================================
 
+Each event reaches the register file as a pulse of one core cycle and is registered once there before
+it reaches its counter. An event whose pulse reaches the register file in core cycle n is therefore
+counted at the end of cycle n + 1. A read takes the counter's value in the cycle of its request, and a
+clearing write also removes an event from the register stage, so a clear discards every event up to and
+including its own cycle. The client counters at 0x40 to 0x43 follow the same rule, both sources of
+``add_abandoned`` included.
+
+======================================== ==================================================
+Request at the register file             Outcome for an event in cycle n
+======================================== ==================================================
+read in cycle n or n + 1                 the count without the event
+read in cycle n + 2 or later             the count with the event
+clear in cycle n - 1 or earlier          the event counts 1 after the clear
+clear in cycle n or later                the clear discards the event
+======================================== ==================================================
+
 Steering table access
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -416,9 +432,11 @@ Requests that meet                              Outcome
 host write to a steering entry that a client    the host access takes the SRAM port and the lookup probes one
 frame is looking up                             cycle later; the lookup sees the old or the new entry (order
                                                 free)
-counter read while it increments                the read returns the value before or after the increment
-                                                (order free), and no increment is lost
-counter clear while it increments               the counter reads 0 afterwards (the clear wins)
+counter read while it increments                the read returns the value before or after the increment,
+                                                by the cycle of its request (Counters), and no increment is
+                                                lost
+counter clear at or after an event              the counter reads 0 afterwards, the event included (the clear
+                                                wins)
 IRQ_STATUS clear in the cycle of a new event    the bit stays set
 add_abandoned from two sources in one cycle     both are counted
 BIST start while traffic runs                   refused (BIST_STATUS.refused), traffic unaffected

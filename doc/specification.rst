@@ -526,8 +526,7 @@ segments, and each chain is one partition segment followed by one top segment: `
 the partition's scan input as the RTL connects it, and the top's flops follow the partition's scan
 output, those of the core tree first, the last of them driving the test-mode path to ``drop_data[n]``.
 Every partition pin therefore keeps its RTL connection after layout. A chain that changes
-clock tree gets a lockup latch, and no chain ends on the first stage of a synchronizer. Clock gates
-are ``sg13g2_slgcp_1`` inside ``clock_gate``, enabled by ``scan_en`` in test.
+clock tree gets a lockup latch, and no chain ends on the first stage of a synchronizer.
 
 At placement the four chains hold 2,897, 2,899, 2,897 and 2,899 flops, each a partition segment of
 1,160 or 1,161 followed by 1,737 or 1,738 top flops, with 11,592 scan flops and 8 lockup latches in all
@@ -547,6 +546,80 @@ A start is accepted only while the core datapath soft reset is held, so no frame
 write pass leaves every word 0, so the queues are empty and the steering table holds no station, and
 the host writes its stations before it releases the soft reset. The BIST controller, the BIST bus registers and the compare and fail
 registers are on the chip reset only, and the read registers have no reset.
+
+Clock gating and power
+----------------------
+
+Every register group of 8 bits or more that loads in fewer than about half of its clock's cycles has a
+load enable and is clocked through a clock gate, ``sg13g2_slgcp_1``, which synthesis infers from the
+enable or which the RTL places as a ``clock_gate``. The gate's test enable is ``scan_en``, so every
+gated flop is clocked during scan shift. An enable that would reach its gate too late in the cycle is
+computed a cycle earlier and registered. Where this delays an event by a stage on its way to a
+counter, a clearing write masks the event in every stage between the partition's port and the
+counter, so the clear rule of *Polydeuces-RPR interface* (Counters) is kept.
+
+============================================= ==================================== ===================================
+Unit                                          Gated groups                         Enable
+============================================= ==================================== ===================================
+``rx_unit``                                   receive stage words, their FCS terms the stage's valid
+``transit_unit``, ``rpr_span``                transit output word, transit input   the word's valid
+                                              register
+``primary_queue``, ``secondary_queue``        input and read registers, word and   the word's valid, the write or the
+                                              frame counts                         commit
+``sram_512x64`` (all eleven)                  read data register                   a read of either port in the cycle
+                                                                                   before, functional or BIST
+BIST bus stages                               every bit of a stage, in the         BIST enable or clear active at the
+                                              partitions and at the top            stage's input or output
+``mbist``                                     controller and result registers      from the accepted start until its
+                                                                                   inputs and outputs are idle
+``reg_file``                                  configuration, steering data, read   the host write of the register, the
+                                              data, read groups                    host read
+``reg_file``                                  ringlet and client counters          the counter's registered event or
+                                                                                   its clear
+``spi_slave``                                 host address and write data          a request from the ``spi_sck`` side
+``add_queue``, ``drop_queue``, ``client_add`` entries, buffers, output and         the group's own load condition
+                                              request words, header fields
+``line_rx``, ``line_tx``                      words at line rate                   the word's valid
+``cdc_fifo``                                  entries                              the entry's write
+============================================= ==================================== ===================================
+
+The SRAM read data register keeps no logic before its D pin. Its gate opens in the cycle after a read,
+when the macro's data arrives, and the register holds its word between reads. The partition's pipeline
+words load on the valid that the cut-through path already carries, and the gates add no stage, so class
+A cut-through stays at 7 cycles unwrapped and 8 wrapped (Timing structure). The BIST registers load only
+around a run. The enables are chosen so that each register also takes the edges at both ends of the
+run, because the clear of the fail bits at the start and the fall of the BIST enable at the end must
+reach every stage.
+
+These registers are never gated:
+
+* registers that copy configuration across a reset boundary, such as the partition's copy of the STQ
+  threshold, which the core datapath reset returns to 0x20 while the register file keeps the host's
+  value, so it reloads from the register file in every cycle,
+* reset synchronizers and the span status synchronizers,
+* the clock-crossing FIFOs' Gray pointers and their synchronizers,
+* clock muxes.
+
+Each gate is placed at the centre of the flops that it serves and drives their leaf buffers, and the
+tree above is balanced to the gates' clock pins. A gate serves flops of one floorplan region only, so
+neither an enable net nor a gated clock crosses the die between the north strip, the partitions and the
+south strip. Each level has one spare gate with its enable on a tie cell, which a metal-only change can
+join to an enable net.
+
+Power is judged at the workload of the bench at the typical corner (1.20 V, 25 C), with the activity of
+the workload run on the routed netlists, as in the *Power baseline of release 1.2* run record.
+
+======================================== ================ =============
+Figure at the workload, typical corner   Target           Release 1.2
+======================================== ================ =============
+partition ``power_mw``                   at most 7.0 mW   9.72 mW
+top core power (total less pads)         at most 31.0 mW  51.75 mW
+======================================== ================ =============
+
+The run record's estimates of the changes above save 2.6 mW on the pipeline words and 1.1 mW on the
+read registers of each partition and 26 to 28 mW over the core, which gives about 6.0 mW for the
+partition and 24 to 26 mW for the core. The margin of about 1 mW and 5 mW to the targets is left for
+the clock trees that the layout builds around the gates, which the estimates do not cover.
 
 Sign-off names
 --------------
