@@ -623,7 +623,10 @@ def trace_clocks(level):
                             held = mux_select[instance]
                             if held is not None and pin != ("A0" if held > 0 else "A1"):
                                 continue
-                    if not functional and cell.outputs():
+                    # A cell that drives no load, such as the spare clock gate, is logic in sign-off's
+                    # sums.
+                    if not functional and any(level.sinks.get(level.pin_net.get((instance, out)))
+                                              for out in cell.outputs()):
                         members.add(instance)
                     for out in cell.outputs():
                         out_net = level.pin_net.get((instance, out))
