@@ -532,17 +532,17 @@ the chip does or how it is laid out.
      - the interface's ID and counter rows, read against the benches' chip ID and
        ``make counter-clear-rtl``, which checks the read two cycles after an event and the clear rule
 
-The new cases were run on the release 1.2 RTL, which already behaves as the fixes require, and on
-copies of it that each carry one fault:
+The new cases were run on the release 1.2 RTL, which already behaves as the fixes require, on the
+release 1.3 RTL, and on copies of the 1.3 RTL that each carry one fault:
 
 =============================== ====================================== =======================================
 Run                             Input                                  Result
 =============================== ====================================== =======================================
-``make config-copy-rtl``        release 1.2 RTL                        pass
+``make config-copy-rtl``        release 1.2 and 1.3 RTL                pass
 ``make config-copy-selftest``   copy loaded only after a change of the fails: both copies read 0x20 after the
                                 register file's value                  datapath reset, the BIST run and the
                                                                        write in reset
-``make counter-clear-rtl``      release 1.2 RTL                        pass
+``make counter-clear-rtl``      release 1.2 and 1.3 RTL                pass
 ``make counter-clear-selftest`` event stage without the clear's mask   fails: 1 after a clear in the cycle of
                                                                        the event
 ``make counter-clear-selftest`` an unmasked stage after the masked one fails: 1 after a clear in the cycle
@@ -550,7 +550,14 @@ Run                             Input                                  Result
                                                                        after the event misses it
 ``make counter-clear-selftest`` counters fed from the ports without a  fails: a read one cycle after the event
                                 stage                                  returns it
+bench ``+test=bist              partition BIST stage loading on its    fails: the stages stay in BIST mode,
++bist_faults``, workload        incoming enable and clear only         62 class A frames lost
 =============================== ====================================== =======================================
 
-Not yet run: the cases on the release 1.3 RTL, the bench runs of CG-1 and the clock tree report of
-CG-4.
+On release 1.3 at 95eda52 the bench's BIST run with faults passed on the RTL and, from four starts
+each, on the synthesized and the routed netlists (sign-off's ``bench`` and ``gatesim``), and the clocks
+check passed at both levels. The table of gates of the power run (``runs/power_1_3/clock_gates.csv``)
+gives the units behind each of the 683 gates: no gate at the top serves two units, and in the partition
+one gate serves two registers of the receive unit and three of the transit unit, whose enables are one
+net after synthesis. The project's own BIST bench (``checks/bist_tb.sv``) reads only the BIST results,
+and passes on the faulty stage of the last row.

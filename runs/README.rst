@@ -39,6 +39,9 @@ Record                                         Level       Stage  WNS ns    TNS 
 ``release_1_2.rst`` (partition)                rpr_span    final  +0.258    0.00     +0.083   see file  254,141   52.7
 ``release_1_2.rst`` (top)                      polydeuces  final  +0.840    0.00     +0.079   see file  see file  52.2
 ``eco_trial.rst``                              both        eco    see file
+``power_1_3.rst`` (partition)                  rpr_span    final  +0.130    0.00     +0.125   985       254,738   52.7
+``power_1_3.rst`` (top, first try)             polydeuces  grt    see file  see file see file  4,250     see file  52.2
+``power_1_3.rst`` (top)                        polydeuces  final  +0.890    0.00     +0.101   3,293     see file  52.2
 =============================================  ==========  =====  ========  =======  =======  ========  ========  ======
 
 Hold in the two placement repair rows is after the few hold buffers that the setup repair adds. Final
