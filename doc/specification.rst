@@ -616,10 +616,8 @@ partition ``power_mw``                   at most 7.0 mW   9.72 mW
 top core power (total less pads)         at most 31.0 mW  51.75 mW
 ======================================== ================ =============
 
-The run record's estimates of the changes above save 2.6 mW on the pipeline words and 1.1 mW on the
-read registers of each partition and 26 to 28 mW over the core, which gives about 6.0 mW for the
-partition and 24 to 26 mW for the core. The margin of about 1 mW and 5 mW to the targets is left for
-the clock trees that the layout builds around the gates, which the estimates do not cover.
+Release 1.3 takes 4.52 mW in the partition and 23.2 mW of core power at the top in sign-off's power
+runs, as the *Clock gating and power of release 1.3* run record gives.
 
 Sign-off names
 --------------
