@@ -3,6 +3,187 @@ Sign-off excerpts
 
 Verdict lines of the sign-off runs named below, copied from their output (notes left out).
 
+Release 1.3
+-----------
+
+Partition, in ``make signoff`` from a clean checkout at commit 95eda52 with ``--record``
+(``build/signoff/rpr_span``). The checkout had no locked files beside it, so ``lock`` was not
+applicable there; ``signoff run --only lock`` at the same commit beside them passed at both levels::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 24 s
+    PASS  antenna      1 of 1 items passed, 25 s
+    PASS  grid         7 of 7 items passed, 30 s
+    PASS  crossings    4 of 4 items passed, 47 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  parasitics   3 of 3 items passed, 111 s
+    PASS  corners      15 of 15 items passed, 124 s
+    PASS  electrical   28 of 28 items passed, 128 s
+    PASS  slack        63 of 63 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 132 s
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  routing      6 of 6 items passed, 204 s
+    PASS  lvs          10 of 10 items passed, 290 s
+    PASS  constrained  26 of 26 items passed, 320 s
+    PASS  clocks       15 of 15 items passed, 320 s
+    PASS  exceptions   3 of 3 items passed, 320 s
+    PASS  sdc          29 of 29 items passed, 321 s
+    PASS  power        3 of 3 items passed, 328 s
+    PASS  macros       7 of 7 items passed, 344 s
+    PASS  ir           2 of 2 items passed, 357 s
+    PASS  bench        13 of 13 items passed, 374 s
+    PASS  drc          3 of 3 items passed, 576 s
+    PASS  gatesim      20 of 20 items passed, 609 s
+    PASS  rtl          7 of 7 items passed, 626 s
+    PASS  mutants      2 of 2 items passed, 786 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rpr_span: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Top, in the same run (``build/signoff/polydeuces``)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  placement    3 of 3 items passed, 37 s
+    PASS  bench        18 of 18 items passed, 38 s
+    PASS  antenna      1 of 1 items passed, 53 s
+    PASS  grid         11 of 11 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 120 s
+    PASS  electrical   28 of 28 items passed, 124 s
+    PASS  crossings    12 of 12 items passed, 126 s
+    PASS  slack        69 of 69 items passed, 128 s
+    PASS  corners      15 of 15 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  macros       11 of 11 items passed, 158 s
+    PASS  exceptions   3 of 3 items passed, 206 s
+    PASS  clocks       39 of 39 items passed, 206 s
+    PASS  constrained  26 of 26 items passed, 206 s
+    PASS  sdc          34 of 34 items passed, 207 s
+    PASS  routing      6 of 6 items passed, 345 s
+    PASS  gatesim      20 of 20 items passed, 349 s
+    PASS  power        8 of 8 items passed, 356 s
+    PASS  mutants      2 of 2 items passed, 542 s
+    PASS  ir           2 of 2 items passed, 565 s
+    PASS  rtl          7 of 7 items passed, 614 s
+    PASS  drc          3 of 3 items passed, 1450 s
+    PASS  lvs          25 of 25 items passed, 1554 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS polydeuces: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Flat timing in the same run (``make flat-timing``)::
+
+    FLAT func slow_1p08V_125C setup 0.038 ns hold 0.287 ns
+    FLAT PASS func slow_1p08V_125C
+    FLAT func typ_1p20V_25C setup 2.588 ns hold 0.164 ns
+    FLAT PASS func typ_1p20V_25C
+    FLAT func fast_1p32V_m40C setup 3.168 ns hold 0.103 ns
+    FLAT PASS func fast_1p32V_m40C
+    FLAT shift slow_1p08V_125C setup 8.245 ns hold 0.284 ns
+    FLAT PASS shift slow_1p08V_125C
+    FLAT shift typ_1p20V_25C setup 13.947 ns hold 0.164 ns
+    FLAT PASS shift typ_1p20V_25C
+    FLAT shift fast_1p32V_m40C setup 16.993 ns hold 0.086 ns
+    FLAT PASS shift fast_1p32V_m40C
+    FLAT bist slow_1p08V_125C setup 0.038 ns hold 0.287 ns
+    FLAT PASS bist slow_1p08V_125C
+    FLAT bist typ_1p20V_25C setup 2.588 ns hold 0.164 ns
+    FLAT PASS bist typ_1p20V_25C
+    FLAT bist fast_1p32V_m40C setup 3.168 ns hold 0.103 ns
+    FLAT PASS bist fast_1p32V_m40C
+
+``make signoff-release`` on the same build, the levels one after the other
+(``build/signoff/rpr_span.release``, ``build/signoff/polydeuces.release``), each figure compared with
+the record.
+
+Partition::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  crossings    4 of 4 items passed, 65 s
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  antenna      1 of 1 items passed, 96 s
+    PASS  grid         7 of 7 items passed, 110 s
+    PASS  parasitics   3 of 3 items passed, 126 s
+    PASS  corners      15 of 15 items passed, 126 s
+    PASS  electrical   28 of 28 items passed, 126 s
+    PASS  slack        63 of 63 items passed, 126 s
+    PASS  macros       7 of 7 items passed, 135 s
+    PASS  routing      6 of 6 items passed, 190 s
+    PASS  bench        13 of 13 items passed, 192 s
+    PASS  power        3 of 3 items passed, 218 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  lvs          10 of 10 items passed, 253 s
+    PASS  exceptions   3 of 3 items passed, 290 s
+    PASS  clocks       15 of 15 items passed, 290 s
+    PASS  constrained  26 of 26 items passed, 290 s
+    PASS  sdc          29 of 29 items passed, 291 s
+    PASS  ir           2 of 2 items passed, 298 s
+    PASS  rtl          7 of 7 items passed, 328 s
+    PASS  drc          3 of 3 items passed, 341 s
+    PASS  gatesim      20 of 20 items passed, 378 s
+    PASS  mutants      2 of 2 items passed, 518 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rpr_span: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Top::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 15 s
+    PASS  bench        18 of 18 items passed, 62 s
+    PASS  crossings    12 of 12 items passed, 108 s
+    PASS  placement    3 of 3 items passed, 114 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 150 s
+    PASS  antenna      1 of 1 items passed, 160 s
+    PASS  parasitics   3 of 3 items passed, 191 s
+    PASS  electrical   28 of 28 items passed, 191 s
+    PASS  slack        69 of 69 items passed, 193 s
+    PASS  corners      15 of 15 items passed, 193 s
+    PASS  grid         11 of 11 items passed, 396 s
+    PASS  clocks       39 of 39 items passed, 448 s
+    PASS  constrained  26 of 26 items passed, 448 s
+    PASS  exceptions   3 of 3 items passed, 448 s
+    PASS  sdc          34 of 34 items passed, 448 s
+    PASS  routing      6 of 6 items passed, 509 s
+    PASS  power        8 of 8 items passed, 519 s
+    PASS  ir           2 of 2 items passed, 806 s
+    PASS  macros       11 of 11 items passed, 922 s
+    PASS  gatesim      20 of 20 items passed, 942 s
+    PASS  rtl          7 of 7 items passed, 1028 s
+    PASS  mutants      2 of 2 items passed, 1277 s
+    PASS  drc          3 of 3 items passed, 1496 s
+    PASS  lvs          25 of 25 items passed, 1663 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS polydeuces: 30 passed; not applicable: lock, frozen, rebuilt, faults
 Release 1.2
 -----------
 
