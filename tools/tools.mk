@@ -192,8 +192,10 @@ check-tools:
 	done
 
 # line_rx's byte store was restated after the RTL freeze (commit 3ddd155) with one write enable per byte
-# lane: the restated module, synthesized, is proved equal to the frozen RTL. The negative test writes the
-# first byte of a word into the wrong lane and must not prove.
+# lane: the restated module, synthesized, is proved equal to the frozen RTL. The restated module clocks its
+# lanes and output word through clock gates, which the proof reads as enables with scan_en held at 0, so the
+# frozen text gains that port, unread. The negative test writes the first byte of a word into the wrong
+# lane and must not prove.
 RESTATED_FROZEN := 3ddd155
 EQ_RESTATED := build/restated
 .PHONY: equiv-restated equiv-restated-selftest
@@ -216,11 +218,15 @@ restated-proof: EQ_JOB_CLOCKS = 'clk'
 restated-proof: EQ_JOB_RESET = {rst_n: 0}
 restated-proof: EQ_JOB_WALL_S = 600
 restated-proof: EQ_JOB_THREADS = 4
+restated-proof: EQ_JOB_GATES = as_enables
+restated-proof: EQ_JOB_HELD = scan_en: 0
 restated-proof:
 	rm -rf $(RESTATED_DIR) && mkdir -p $(RESTATED_DIR)/eq
-	git show $(RESTATED_FROZEN):rtl/line_rx.sv > $(RESTATED_DIR)/eq/frozen.sv
+	git show $(RESTATED_FROZEN):rtl/line_rx.sv | sed 's/^\(  input  logic        out_closed\)$$/\1,\n  input  logic        scan_en/' \
+	  > $(RESTATED_DIR)/eq/frozen.sv
+	test $$(git show $(RESTATED_FROZEN):rtl/line_rx.sv | diff - $(RESTATED_DIR)/eq/frozen.sv | grep -c '^>') -eq 2
 	$(GATESYN) --top line_rx --lib $(STDCELL_SLOW_LIB) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  --threads 4 --same-polarity --stages $(RESTATED_DIR)/eq/hints -o $(RESTATED_DIR)/eq/netlist.v $(RESTATED_RTL) \
+	  --threads 4 --same-polarity --stages $(RESTATED_DIR)/eq/hints -o $(RESTATED_DIR)/eq/netlist.v $(RESTATED_RTL) rtl/clock_gate.sv \
 	  > $(RESTATED_DIR)/synth.log 2>&1 || { tail -20 $(RESTATED_DIR)/synth.log; exit 1; }
 	$(GATESYN) ref --top line_rx --lib $(STDCELL_SLOW_LIB) -o $(RESTATED_DIR)/eq/ref.v $(RESTATED_DIR)/eq/frozen.sv \
 	  > $(RESTATED_DIR)/ref.log 2>&1 || { tail -20 $(RESTATED_DIR)/ref.log; exit 1; }
