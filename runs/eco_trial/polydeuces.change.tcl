@@ -5,5 +5,5 @@ set change {
     A2 {pin {u_protection.pins_last[2]$_DFF_PN0_/Q}}}}
   {gate degrade_flop flop {D {gate degrade_and/X} RESET_B {pin {u_protection.pins_last[2]$_DFF_PN0_/RESET_B}}}
     {u_protection.status_degrade_east$_DFF_PN0_}}
-  {move _24670_ A1 {gate degrade_flop/Q}}
+  {move _22851_ A1 {gate degrade_flop/Q}}
 }
