@@ -140,12 +140,14 @@ The rows apply from the top. Every frame counts ``rx_frames``, and every frame w
 exactly one of stripped, expired or passed. The drop copy is the frame as received, with its TTL and HEC unchanged.
 
 A frame that is cut in mid-flight is closed and counted ``cut``, and the rest is discarded up to the
-next start, when its span's synchronized fail status rises, its receive domain is reset, a start
-arrives inside it, or it passes 1,616 bytes. The close appends a word of eight zero bytes marked bad,
-so the frame leaves with at most 1,616 bytes and the error character. A frame whose header stays
-incomplete for 48 core cycles is discarded as a runt. A frame that the byte receiver closed (stray
-control character, full receive FIFO) reaches the receive unit with its end marked bad and is counted
-``stomped``.
+next start, when its span's synchronized fail status rises, its receive domain is reset, or it passes
+1,616 bytes. The close appends a word of eight zero bytes marked bad, so the frame leaves with at most
+1,616 bytes and the error character. Frames that start while the span's fail status is 1 are received
+as usual. A frame too short to hold its HEC (under 18 bytes) counts ``cut`` only. A frame whose header
+stays incomplete for 48 core cycles is discarded as a runt. A frame that the byte receiver closed
+(stray control character, full receive FIFO) reaches the receive unit with its end marked bad and is
+counted ``stomped``. A start inside a frame closes it as any other control character does, and opens
+the next frame.
 
 Client add port
 ---------------
@@ -234,10 +236,11 @@ these cases:
 * The add domain or the core datapath is reset while it is in progress.
 * It has fewer than 13 bytes, or no bytes at all.
 
-An abandoned or missed frame releases ``add_ready`` at its decision, before its tail has arrived. A
-frame missed at the first entry probed releases it at most 22 ``add_clk`` cycles after its start
-character, and each further entry probed adds one core cycle. The entries probed are those of
-the table as the host has written it (Steering).
+A missed frame counts ``add_miss`` only, however it ends. An abandoned or missed frame releases
+``add_ready`` at its decision, before its tail has arrived. A frame missed at the first entry probed
+releases it at most 22 ``add_clk`` cycles after its start character, and each further entry probed
+adds one core cycle. The entries probed are those of the table as the host has written it
+(Steering).
 
 Drop port
 ---------
@@ -319,7 +322,7 @@ Addr Name           Type Reset        Bits
 ==== ============== ==== ============ ========================================================================
 
 Wrap states in PROT_STATUS are 0 off, 1 forward and 2 drop. ``irq_n`` is the registered value of
-NOT (any bit of IRQ_STATUS AND IRQ_MASK). The span status bits are the synchronized pins. IRQ bits 0
+NOT (any bit of IRQ_STATUS AND IRQ_MASK). The span status bits are the synchronized pins, and read 0 while the core datapath is held in reset. IRQ bits 0
 to 4 are raised by the protection controller, which is on the core datapath reset, so no such event
 is raised while CONTROL[4] is 1, and a fail or degrade pin already at 1 when the datapath leaves
 reset sets its bit.

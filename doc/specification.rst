@@ -45,6 +45,44 @@ Unit                Level    SRAMs Function
 ``mbist``           top            March C- sequencer and per-macro results
 =================== ======== ===== ==================================================================
 
+The partition's ports, by group:
+
+====================================== ========= ==================================================================
+Ports                                  Direction Meaning
+====================================== ========= ==================================================================
+``core_clk``                           in        core clock
+``rst_n``                              in        core datapath reset, asserted low
+``bist_rst_n``                         in        chip reset of the BIST logic, asserted low
+``test_mode``, ``scan_en``             in        test mode and scan shift enable
+``scan_in[1:0]``, ``scan_out[1:0]``    in, out   the partition's two scan segments
+``rxf_*``                              in        read side of the receive FIFO: ``rxf_ready`` (out) pops a word while
+                                                 ``rxf_valid`` is 1, ``rxf_count`` counts the entries that the read
+                                                 side sees, ``rxf_reset`` is 1 while the FIFO is closed
+``txf_*``                              out       write side of the transmit FIFO: a word is written when ``txf_valid``
+                                                 and ``txf_ready`` (in) are both 1, ``txf_count`` (in) is the write
+                                                 side's count, which can lag a read but never reads below the
+                                                 entries held, ``txf_reset`` (in) is 1 while the FIFO is closed
+``trs_out_*``, ``trs_in_*``            out, in   transit stream, joined wire to wire to the other partition, never
+                                                 stalled
+``wrp_out_*``, ``wrp_in_*``            out, in   wrap link, as in *Egress scheduler and wrap link*
+``addq_*``                             in        the ringlet's half of the add queue, whole frames, ``addq_ready``
+                                                 (out) pops
+``dropq_*``                            out       drop copies, ``dropq_ready`` (in) may stall them
+``cfg_mac``, ``cfg_stq_threshold``     in        node MAC and STQ threshold from the register file
+``prot_span_fail``                     in        synchronized fail status of the span that the partition receives,
+                                                 whose rise cuts a frame in flight
+``prot_wrap_req``, ``prot_wrap_hold``  in        the egress's wrap request and hold from the protection controller
+``prot_wrap_state``                    out       the egress's wrap state
+``evt_*``                              out       a pulse of one core cycle per event, to the counters
+``bist_en``, ``bist_men``,             in        BIST port from the March C- sequencer: enable, macro enable, write
+``bist_wen``, ``bist_ren``,                      and read strobes, address, data and expected bit, compare and clear
+``bist_addr[8:0]``, ``bist_data``,
+``bist_expect``, ``bist_cmp``,
+``bist_clear``
+``bist_fail[3:0]``                     out       fail per macro, [0] the PTQ and [3:1] the STQ macros, set at the
+                                                 fourth edge after the read's cycle and held until ``bist_clear``
+====================================== ========= ==================================================================
+
 The plan budgets 9,600 cells for the partition and 14,400 for the top's own logic, 33,600 over both
 levels, against a target of about 32,000. SRAMs, clock gates, synchronizers, clock muxes and reset
 synchronizers stand behind the wrappers ``sram_512x64``, ``clock_gate``, ``sync_2ff``, ``clock_mux``
@@ -107,14 +145,15 @@ A maximum frame of 1,616 bytes is 202 data words, 203 words with its descriptor.
 Queue sizes
 -----------
 
-============ ======== ============================ ===============================================
+============ ======== ============================ ===================================================
 Queue        Words    Maximum frames (203 words)   Notes
-============ ======== ============================ ===============================================
-PTQ          512      2 (406 words, 106 spare)     128 minimum frames
+============ ======== ============================ ===================================================
+PTQ          512      2 (406 words, 106 spare)     128 minimum frames, 129 once the reader has read
+                                                   ahead the first frame's descriptor and three words
 STQ          1,536    7 (1,421 words, 115 spare)   three macros, address / 512 selects the macro
 add queue    2 x 256  1 per half (53 spare)        one open client frame at a time (see below)
 drop queue   2 x 256  1 per half (53 spare)        err frames are never stored
-============ ======== ============================ ===============================================
+============ ======== ============================ ===================================================
 
 A transit frame that does not fit its queue is dropped whole, the write pointer is restored and the
 queue's full counter counts it. The transit queues hold up to four descriptors that wait for a free
@@ -133,7 +172,10 @@ Timing structure
 ----------------
 
 Class A cut-through is measured from the pop of word 0 at the receive FIFO's read port to its write
-into the transmit FIFO, and is 7 cycles unwrapped and 8 wrapped, against the target of 8.
+into the transmit FIFO. Word 0, popped at one core clock edge, is written into the transmit FIFO at
+the sixth edge after it unwrapped and the seventh wrapped. The counts include the cycle of the pop,
+so the latency is 7 cycles unwrapped and 8 wrapped, against the target of 8. In the table, cycle 0 is
+the cycle that ends with the pop of word 0, and each row gives what the cycle holds.
 
 ===== =================================================== =========================================
 Cycle Unwrapped                                           Wrapped at the east egress
@@ -143,10 +185,11 @@ Cycle Unwrapped                                           Wrapped at the east eg
 4     transit output register, on the wire to the other   same
       partition
 5     transit input register, cut-through decided         same
-6     egress output register drives ``txf_*``             east register drives ``wrp_out_*``, the
-                                                          west egress choice takes ``wrp_in_*``
-7     transmit FIFO write                                 west register drives ``txf_*``
-8                                                         transmit FIFO write
+6     egress output register drives ``txf_*``, written    east register drives ``wrp_out_*``, the
+      into the transmit FIFO at the edge that ends the    west egress choice takes ``wrp_in_*``
+      cycle (7 cycles)
+7                                                         west register drives ``txf_*``, written
+                                                          at the edge that ends the cycle (8 cycles)
 ===== =================================================== =========================================
 
 The receive unit pops a frame only once its three header words or its end are in the receive FIFO.
@@ -639,3 +682,15 @@ Figure                       Meaning
                              whole on a line port, over the whole run
 ``wrap_ineligible_dropped``  wrap-ineligible frames dropped at a wrap
 ============================ =============================================================================
+
+In the workload, each span carries class A as 4 frames in 10, with lengths drawn as for every class (half
+of them 24 to 120 bytes, three in ten 121 to 800, two in ten 801 to 1,616), so class A is about 40% of
+each span's bytes. One class A frame in 10 has ``we`` = 0 and is dropped at the wrap.
+
+During a wrap the port of the span that stays up carries both ringlets, and at its egress wrap frames and
+the egress's own queued frames alternate. A class A frame that cannot be cut through into the wrap waits
+in its ringlet's PTQ, and in the worst case each wrap frame waits for one maximum frame of the other
+ringlet. Class A is then lost through a wrap and unwrap only when a burst of it at line rate outlasts the
+PTQ: a burst of up to four maximum class A frames back to back (83 us), or of about 130 minimum frames
+(45 us), leaves whole. Class A beyond that is dropped whole as ``ptq_full``. The workload's class A
+share stays below the half of the port that the wrap frames get, so its class A passes.

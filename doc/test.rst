@@ -160,8 +160,8 @@ Step Access                       Value              Purpose
 ==== ============================ ================== =====================================================
 
 Instead of polling, the tester can wait for the run time below, or for ``irq_n`` with IRQ_MASK[5] set.
-BIST leaves the queues empty and the steering table undefined, so the host reloads the table before it
-clears CONTROL[4].
+After a passing run the queues are empty and the steering table holds no station, so the host loads
+the table before it clears CONTROL[4].
 
 Run time
 ~~~~~~~~
