@@ -79,7 +79,7 @@
     ],
     "data": [],
     "defines": {
-      "CHIP_ID_HEX": "52505230"
+      "CHIP_ID_HEX": "52505240"
     },
     "seconds": 40,
     "plusargs": [

@@ -287,7 +287,7 @@ read-only registers are ignored.
 ==== ============== ==== ============ ========================================================================
 Addr Name           Type Reset        Bits
 ==== ============== ==== ============ ========================================================================
-00   ID             RO   0x52505230   [31:8] chip identifier 0x525052, [7:4] all-layer revision, [3:0] metal
+00   ID             RO   0x52505240   [31:8] chip identifier 0x525052, [7:4] all-layer revision, [3:0] metal
                                       revision
 01   CONTROL        RW   0            soft resets, 1 holds the domain in reset: [0] east receive, [1] west
                                       receive, [2] add, [3] line, [4] core datapath
