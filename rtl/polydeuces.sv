@@ -223,6 +223,7 @@ module polydeuces (
   logic       core_rst_n;
   logic       core_dp_rst_n;
   logic       line_rst_n;
+  logic       line_tx_rst_n;
   logic       east_rx_rst_n;
   logic       west_rx_rst_n;
   logic       add_rst_n;
@@ -249,6 +250,17 @@ module polydeuces (
     .rst_in_n  (rst_n_p2c && !soft_reset_active[3]),
     .test_mode (test_mode_p2c),
     .rst_out_n (line_rst_n)
+  );
+
+  // The transmitters take the chip reset alone. A line soft reset reaches them through the closed flag
+  // of their FIFOs, so a frame in progress still ends with the error character. The chip reset is taken
+  // from the core's synchronizer rather than the pin, because with a second test bypass on the pin alone
+  // the sign-off bench's simulator held both bypass outputs low in test mode.
+  reset_sync u_rst_line_tx (
+    .clk       (line_clk_root),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode_p2c),
+    .rst_out_n (line_tx_rst_n)
   );
 
   reset_sync u_rst_east_rx (
@@ -480,7 +492,7 @@ module polydeuces (
 
   line_tx u_tx_west (
     .clk       (line_clk_root),
-    .rst_n     (line_rst_n),
+    .rst_n     (line_tx_rst_n),
     .in_data   (tx_west_word[63:0]),
     .in_sof    (tx_west_word[64]),
     .in_eof    (tx_west_word[65]),
@@ -518,7 +530,7 @@ module polydeuces (
 
   line_tx u_tx_east (
     .clk       (line_clk_root),
-    .rst_n     (line_rst_n),
+    .rst_n     (line_tx_rst_n),
     .in_data   (tx_east_word[63:0]),
     .in_sof    (tx_east_word[64]),
     .in_eof    (tx_east_word[65]),
@@ -556,7 +568,7 @@ module polydeuces (
 
   line_tx u_tx_drop (
     .clk       (line_clk_root),
-    .rst_n     (line_rst_n),
+    .rst_n     (line_tx_rst_n),
     .in_data   (tx_drop_word[63:0]),
     .in_sof    (tx_drop_word[64]),
     .in_eof    (tx_drop_word[65]),

@@ -73,8 +73,8 @@ set pdn_metal5_pitch 12.0
 # placement
 set signal_layers Metal2-Metal5
 # reset trees, within the cells' fanout limit of 8
-set reset_drivers {u_pad_rst_n/p2c u_rst_core.u_bypass/X u_rst_core_dp.u_bypass/X u_rst_line.u_bypass/X u_rst_east_rx.u_bypass/X
-  u_rst_west_rx.u_bypass/X u_rst_add.u_bypass/X}
+set reset_drivers {u_pad_rst_n/p2c u_rst_core.u_bypass/X u_rst_core_dp.u_bypass/X u_rst_line.u_bypass/X
+  u_rst_line_tx.u_bypass/X u_rst_east_rx.u_bypass/X u_rst_west_rx.u_bypass/X u_rst_add.u_bypass/X}
 set reset_buffer sg13g2_buf_4
 set reset_fanout 8
 set place_density 0.55
