@@ -314,6 +314,7 @@ module polydeuces (
   logic        add_frame_started;
   logic        add_frame_refused;
   logic        add_frame_dropped;
+  logic        add_start_enable;
   logic [69:0] txf_west_word;
   logic        txf_west_valid;
   logic        txf_west_ready;
@@ -432,7 +433,7 @@ module polydeuces (
     .rst_n         (add_rst_n),
     .rx_data       (add_data_p2c),
     .rx_ctl        (add_ctl_p2c),
-    .start_enable  (add_ready_c2p),
+    .start_enable  (add_start_enable),
     .frame_started (add_frame_started),
     .frame_refused (add_frame_refused),
     .frame_dropped (add_frame_dropped),
@@ -989,6 +990,7 @@ module polydeuces (
     .frame_refused   (add_frame_refused),
     .frame_dropped   (add_frame_dropped),
     .add_ready       (add_ready_c2p),
+    .start_enable    (add_start_enable),
     .core_clk        (core_clk_p2c),
     .rst_n           (core_dp_rst_n),
     .queue_in_reset  (addf_reset),

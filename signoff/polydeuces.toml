@@ -110,8 +110,13 @@ reason = "Gray pointers of the clock-crossing FIFOs change one bit a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_add_admission.start_toggle", "u_add_admission.refused_toggle", "u_add_admission.dropped_toggle", "u_add_admission.done_toggle", "u_spi.req_toggle", "u_spi.ack_toggle"]
+from = ["u_add_admission.refused_toggle", "u_add_admission.dropped_toggle", "u_spi.req_toggle", "u_spi.ack_toggle"]
 reason = "one-bit toggle handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_add_admission.released"]
+reason = "the count of client frames released by the core, in Gray code, which changes one bit a step"
 
 [[crossing]]
 scheme = "qualified"
