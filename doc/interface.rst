@@ -178,15 +178,24 @@ it drives a start character.
 
 ``add_ready`` is 1 only while both halves of the add queue can take one more maximum frame (203
 words) beyond every frame already accepted and not yet written whole. Because a half has 256 words,
-this admits one open frame at a time. ``add_ready`` falls at the second ``add_clk`` edge after an
-accepted start and rises again 9 to 11 ``add_clk`` cycles after the terminate of a short frame,
-once that frame has been written whole, missed or abandoned. The count within that range follows the
-phase of ``add_clk`` against ``core_clk`` at the two crossings. A short frame sent back to back after
-another is therefore refused, and the host must wait for ``add_ready``.
+this admits one open frame at a time. ``add_ready`` falls at the third ``add_clk`` edge after the one
+at which the host drives an accepted start. A start that the host drives at one of the two edges
+between, having sampled 1, is taken as well and ends the frame before it, which is abandoned.
+``add_ready`` rises again 9 to 11 ``add_clk`` cycles after the terminate of a short frame, once that
+frame has been written whole, missed or abandoned. The count within that range follows the phase of
+``add_clk`` against ``core_clk`` at the two crossings. A short frame sent back to back after another
+is therefore refused, and the host must wait for ``add_ready``.
 
-``add_ready`` is 0 while the add domain or the core datapath is in reset. It falls one ``add_clk``
-edge after a core datapath reset is asserted, so a start sampled at that edge sees 1 but is lost to
-the reset.
+The chip takes a start when ``add_ready`` read 1 at the edge at which the host drove it or at the next
+edge. A host that drives its starts on the falling edge of ``add_clk`` samples the value launched at
+the rising edge before, and this rule serves it too. At the edge at which ``add_ready`` rises, a start
+is therefore taken although a host that drives on the rising edge sampled 0 there, and such a host
+must not send that frame again unless ``add_refused`` counted it.
+
+``add_ready`` is 0 while the add domain or the core datapath is in reset. After either reset it rises
+only once both halves have room for a maximum frame beyond the complete frames still in the add queue.
+It falls one ``add_clk`` edge after a core datapath reset is asserted, so a start sampled at that edge
+sees 1 but is lost to the reset.
 
 Steering
 ~~~~~~~~
@@ -398,18 +407,19 @@ east or west receive         the receiver ignores its bytes, and a frame in prog
                              character
 add                          ``add_ready`` is 0 and a client frame in progress is abandoned;
                              complete frames in the add queue still leave
-line                         both transmit ports and the drop port send idle; a frame in progress
-                             on a transmit port ends with the error character and its rest is
-                             discarded (``drop_cut``), and the frame being sent to the drop port is
-                             skipped; queues keep their frames, and every frame sent after release
-                             begins with a start character and a whole header
+line                         a frame in progress on a transmit port or the drop port ends with the
+                             error character after the word being sent, at most 8 more data bytes,
+                             and its rest is discarded (``drop_cut`` on a transmit port); the ports
+                             then send idle; queues keep their frames, and every frame sent after
+                             release begins with a start character and a whole header
 core datapath                every queue is emptied, wrap states return to off, ``add_ready`` is 0,
                              transmit and drop ports send idle; registers, counters, steering table
                              and BIST controller are kept
 ============================ =====================================================================
 
 In every case the first access after release is served normally. A frame starting in the first
-cycle after a receive or add domain leaves reset is taken.
+cycle after a receive domain leaves reset is taken. After an add domain reset a start is judged by
+``add_ready`` as at any other time.
 
 BIST
 ----

@@ -428,7 +428,7 @@ Clock (SDC name = port)                         Frequency             Use
 
 The six source clocks are mutually asynchronous. The receive and add clocks may differ from
 ``line_clk`` by up to 20 ppm, at any phase. Every crossing goes through ``cdc_fifo``, a
-``sync_2ff`` or a toggle handshake, and is bounded by the smaller of its two clocks' periods (8.51 ns
+``sync_2ff``, a toggle handshake or a two-bit Gray count (the add admission's releases), and is bounded by the smaller of its two clocks' periods (8.51 ns
 between the core and a 77.76 MHz domain), with hold not timed. The smaller period matters for Gray
 pointers, since the core can step a pointer every 8.51 ns and bits of two successive steps must not
 be sampled together as a pointer that was never written.
@@ -441,7 +441,9 @@ Modes (SDC and sign-off names) are ``func``, ``shift`` (``test_mode`` = 1, ``sca
 ``clock_mux`` at each domain's root selects ``core_clk``, reset synchronizers pass ``rst_n``
 through, and clock gates are enabled by ``scan_en``.
 
-``rst_n`` is asserted asynchronously and released through a ``reset_sync`` in each domain. The
+``rst_n`` is asserted asynchronously and released through a ``reset_sync`` in each domain. The line
+domain has two: one with the line soft reset for the FIFOs' read sides, and one with the chip reset
+alone for the three transmitters, which it releases behind the core's. The
 register file holds a soft reset for each of the east receive, west receive, add, line and core
 datapath domains (``CONTROL``). No port accepts a transfer while the logic behind it is in reset.
 Resetting either side of a clock-crossing FIFO closes both sides until both have left reset.
@@ -454,7 +456,8 @@ east or west receive ``line_rx`` ignores bytes until the next start after releas
                      egresses and the other span are not affected.
 add                  ``add_ready`` is 0. The add FIFO closes, and ``client_add`` abandons a frame in progress
                      (``add_abandoned``). Complete frames in the add queue are kept and sent.
-line                 The two transmit FIFOs and the drop FIFO close, and the ports send idle. An egress discards
+line                 The two transmit FIFOs and the drop FIFO close. Each transmitter ends the frame in progress
+                     with the error character after the word it holds, then sends idle. An egress discards
                      the rest of a frame open towards its FIFO (``drop_cut``) and starts no frame towards it
                      while it is in reset, so class A transit goes to the PTQ and queued frames wait. The drop
                      queue skips the rest of the frame it was reading.
