@@ -18,9 +18,15 @@ CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) +defin
 .PHONY: scan-final-rpr_span scan-final-polydeuces scan-final-selftest-rpr_span scan-final-selftest-polydeuces
 .PHONY: bist-final bist-final-selftest
 
-checks: fourstate-rtl fourstate-netlist fourstate-final config-copy-rtl counter-clear-rtl scan-sim-rpr_span \
+# the cases at the pins of the chip on its RTL, each with its negative test, which CI runs too
+CASES := config-copy counter-clear soft-reset-tx add-start add-reset
+.PHONY: cases cases-selftest
+cases: $(addsuffix -rtl,$(CASES))
+cases-selftest: $(addsuffix -selftest,$(CASES))
+
+checks: fourstate-rtl fourstate-netlist fourstate-final cases scan-sim-rpr_span \
   scan-sim-polydeuces scan-final-rpr_span scan-final-polydeuces bist-final
-checks-selftest: fourstate-selftest config-copy-selftest counter-clear-selftest scan-sim-selftest-rpr_span \
+checks-selftest: fourstate-selftest cases-selftest scan-sim-selftest-rpr_span \
   scan-sim-selftest-polydeuces scan-final-selftest-rpr_span scan-final-selftest-polydeuces bist-final-selftest
 
 # The netlists and layouts are taken as they stand. They are never prerequisites, because their rules
@@ -223,3 +229,80 @@ bist-final-stuck-$(1): checks/bist_tb.sv checks/bist_stuck_sram.sv
 endef
 .PHONY: $(addprefix bist-final-stuck-,$(BIST_MACROS))
 $(foreach macro,$(BIST_MACROS),$(eval $(call bist_stuck,$(macro))))
+
+# Copies the RTL into a folder and applies a sed script to one file, which must change the given number of
+# lines. Arguments: folder, file, sed options, lines.
+define altered_rtl
+	rm -rf $(1) && mkdir -p $(1)/rtl
+	cp $(RTL_FILES) $(1)/rtl/
+	sed -i $(3) $(1)/rtl/$(2)
+	test $$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^>') -eq $(4)
+endef
+DEPTH16_SED := -e 's/^\(  localparam int FIFO_DEPTH = \)6;$$/\116;/'
+
+# A case that a bench reports as a listed miss must have its row in signoff/pending, and a row whose case
+# passes must go. Arguments: folder, pass word, row key.
+define listed_miss
+	if grep -q '^$(2) MISS' $(1)/sim.log; then \
+	  grep -q '^$(3) ' signoff/pending || { echo "$(2) MISS in $(1) has no row $(3) in signoff/pending"; exit 1; }; \
+	  echo "$(1): listed miss $(3)"; \
+	elif grep -q '^$(3) ' signoff/pending; then \
+	  echo "$(3) stands in signoff/pending, but its case passes in $(1)"; exit 1; \
+	fi
+endef
+
+# A line soft reset in mid-frame on both transmit ports and on the drop port, then the frames held and
+# the frames after the release, at the chip's FIFO depth and on a copy of the RTL at a depth of 16
+.PHONY: soft-reset-tx-rtl soft-reset-tx-selftest
+SOFT_RESET_BENCH := tb/tb_frame_pkg.sv tb/tb_line_source.sv tb/tb_line_monitor.sv tb/tb_spi_master.sv \
+  checks/soft_reset_tx_tb.sv
+SOFT_RESET_DEEP := $(CHECKS_DIR)/soft_reset_tx_depth16
+soft-reset-tx-rtl: $(RTL_FILES) $(SOFT_RESET_BENCH) checks/chip_harness.svh
+	$(call run_bench,$(CHECKS_DIR)/soft_reset_tx_rtl,soft_reset_tx_tb,$(SOFT_RESET_BENCH) $(RTL_FILES),SOFTRESET,)
+	$(call altered_rtl,$(SOFT_RESET_DEEP),polydeuces.sv,$(DEPTH16_SED),1)
+	$(call run_bench,$(SOFT_RESET_DEEP),soft_reset_tx_tb,$(SOFT_RESET_BENCH) $(addprefix $(SOFT_RESET_DEEP)/,$(RTL_FILES)),SOFTRESET,)
+
+# The three transmitters take the line domain's reset again in a copy of the RTL, so the reset sends
+# idle in place of the rest of the frame with no error character.
+SOFT_RESET_BAD := $(CHECKS_DIR)/soft_reset_tx_bad
+LINE_RESET_SED := -e 's/^\(\s*\.rst_n\s*\)(line_tx_rst_n),$$/\1(line_rst_n),/'
+soft-reset-tx-selftest: $(RTL_FILES) $(SOFT_RESET_BENCH) checks/chip_harness.svh
+	$(call altered_rtl,$(SOFT_RESET_BAD),polydeuces.sv,$(LINE_RESET_SED),3)
+	$(call run_bad_bench,$(SOFT_RESET_BAD),soft_reset_tx_tb,$(SOFT_RESET_BENCH) $(addprefix $(SOFT_RESET_BAD)/,$(RTL_FILES)),SOFTRESET,,east_tx: the frame cut by the line reset ended with control 07)
+
+# Client starts at the fall and the rise of add_ready, and resets of the add and datapath domains with
+# frames in the add queue, on the RTL and on a copy with 16-entry clock-crossing FIFOs
+.PHONY: add-start-rtl add-start-selftest add-reset-rtl add-reset-selftest
+ADD_START_BENCH := tb/tb_frame_pkg.sv tb/tb_line_monitor.sv checks/add_start_tb.sv
+ADD_RESET_BENCH := tb/tb_frame_pkg.sv tb/tb_line_monitor.sv checks/add_reset_tb.sv
+ADD_HOST := checks/add_host.svh checks/chip_harness.svh checks/spi_host.svh
+
+add-start-rtl: $(RTL_FILES) $(ADD_START_BENCH) $(ADD_HOST)
+	$(call run_bench,$(CHECKS_DIR)/add_start_rtl,add_start_tb,$(ADD_START_BENCH) $(RTL_FILES),ADDSTART,)
+	$(call listed_miss,$(CHECKS_DIR)/add_start_rtl,ADDSTART,add-start:rise)
+	$(call altered_rtl,$(CHECKS_DIR)/add_start_depth16,polydeuces.sv,$(DEPTH16_SED),1)
+	$(call run_bench,$(CHECKS_DIR)/add_start_depth16,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_depth16/,$(RTL_FILES)),ADDSTART,)
+	$(call listed_miss,$(CHECKS_DIR)/add_start_depth16,ADDSTART,add-start:rise)
+
+add-reset-rtl: $(RTL_FILES) $(ADD_RESET_BENCH) $(ADD_HOST)
+	$(call run_bench,$(CHECKS_DIR)/add_reset_rtl,add_reset_tb,$(ADD_RESET_BENCH) $(RTL_FILES),ADDRESET,)
+	$(call altered_rtl,$(CHECKS_DIR)/add_reset_depth16,polydeuces.sv,$(DEPTH16_SED),1)
+	$(call run_bench,$(CHECKS_DIR)/add_reset_depth16,add_reset_tb,$(ADD_RESET_BENCH) $(addprefix $(CHECKS_DIR)/add_reset_depth16/,$(RTL_FILES)),ADDRESET,)
+
+# The add port's line receiver takes start_enable from add_ready itself, as in release 1.3, so a start is
+# judged by add_ready one edge after the host sampled it. A second copy keeps that mend but leaves out of
+# the admission's count a start that line_rx takes once add_ready has fallen.
+LATE_START_SED := -e 's/^\(    \.start_enable  (\)add_start_enable)/\1add_ready_c2p)/'
+UNCOUNTED_START_SED := -e 's/\(started + {1.b0, frame_started\)}/\1 \& add_ready}/'
+add-start-selftest: $(RTL_FILES) $(ADD_START_BENCH) $(ADD_HOST)
+	$(call altered_rtl,$(CHECKS_DIR)/add_start_late,polydeuces.sv,$(LATE_START_SED),1)
+	$(call altered_rtl,$(CHECKS_DIR)/add_start_uncounted,add_admission.sv,$(UNCOUNTED_START_SED),1)
+	$(call run_bad_bench,$(CHECKS_DIR)/add_start_late,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_late/,$(RTL_FILES)),ADDSTART,,falling edge after an empty frame: add_refused grew by 1)
+	$(call run_bad_bench,$(CHECKS_DIR)/add_start_uncounted,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_uncounted/,$(RTL_FILES)),ADDSTART,,falling edge three edges into a frame: add_ready rose while the frame started at E + 3 was open)
+
+# A reset leaves no release pending in the admission, as in release 1.3, so add_ready rises after a reset
+# without the check for room in both halves.
+NO_PENDING_SED := -e 's/^\(  localparam logic \[1:0\] RELEASE_PENDING = 2.b\)10;/\100;/'
+add-reset-selftest: $(RTL_FILES) $(ADD_RESET_BENCH) $(ADD_HOST)
+	$(call altered_rtl,$(CHECKS_DIR)/add_reset_bad,add_admission.sv,$(NO_PENDING_SED),1)
+	$(call run_bad_bench,$(CHECKS_DIR)/add_reset_bad,add_reset_tb,$(ADD_RESET_BENCH) $(addprefix $(CHECKS_DIR)/add_reset_bad/,$(RTL_FILES)),ADDRESET,,add reset over a full half: the first frame left on west_tx with byte 32 on differing)
