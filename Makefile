@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 LEVELS := rpr_span polydeuces
 
-.PHONY: all ci ci-bench $(addprefix ci-bench-,$(LEVELS)) bench clean signoff signoff-layouts \
+.PHONY: all ci ci-bench ci-cases $(addprefix ci-bench-,$(LEVELS)) bench clean signoff signoff-layouts \
   signoff-layout-rpr_span signoff-layout-polydeuces signoff-release \
   $(addprefix signoff-release-,$(LEVELS))
 
@@ -32,8 +32,9 @@ bench:
 	done
 
 # CI runs the sign-off command's RTL checks of each level, mutants included, and the protocol models beside
-# the layout flow. The machine's 15 cores are split 6 + 6 + 3 + 2 between the four parts by default. A part
-# that fails does not stop the others, and make fails if any of them failed.
+# the layout flow. The machine's 15 cores are split 6 + 6 + 3 + 2 between the four parts by default, and the
+# cases at the chip's pins run once a part's slot is free. A part that fails does not stop the others, and
+# make fails if any of them failed.
 CI_JOBS ?= 6
 CI_FLOW_THREADS ?= 3
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -41,11 +42,15 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_MODEL_THREADS ?= 2
 
 ci:
-	$(MAKE) -k -j 4 --output-sync=line ci-bench ci-flow model chip-id \
+	$(MAKE) -k -j 4 --output-sync=line ci-bench ci-flow model chip-id ci-cases \
 	  FLOW_THREADS=$(CI_FLOW_THREADS) SYNTH_THREADS=$(CI_FLOW_THREADS) CHECKS_THREADS=$(CI_FLOW_THREADS) \
 	  MODEL_THREADS=$(CI_MODEL_THREADS)
 
 ci-bench: $(addprefix ci-bench-,$(LEVELS))
+
+# the cases at the chip's pins and their negative tests, one after another
+ci-cases:
+	$(MAKE) cases cases-selftest
 
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 	time signoff run signoff/$*.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out build/signoff/$*.ci
