@@ -12,6 +12,7 @@ const
   EARLY_STATE_CHANGE : false;
   UNORDERED_REQUESTS : false;
   HOLD_MISSES_STARTS : false;
+  OWN_REQUEST_MASKS_HOLD : false;
 
 type
   side_t : 0..1;
@@ -96,13 +97,18 @@ begin
   return q.used > 1 | (q.used = 1 & q.last_complete);
 end;
 
--- The controller holds an egress only while a move of the other egress is outstanding. The egress
--- masks the hold while its own request differs from its state, and the hold has no effect inside a
--- frame.
+-- The controller holds an egress only while a move is outstanding, the other egress's or, after a
+-- flap, its own. The hold has no effect inside a frame.
 function may_hold(x : side_t) : boolean;
 begin
-  return egress[other(x)].request != egress[other(x)].state & egress[x].request = egress[x].state
+  return (egress[other(x)].request != egress[other(x)].state | egress[x].request != egress[x].state)
          & egress[x].source = IDLE;
+end;
+
+-- the egress obeys its hold also in the edge in which it takes its own request
+function obeys_hold(x : side_t; held : boolean) : boolean;
+begin
+  return held & !(OWN_REQUEST_MASKS_HOLD & egress[x].request != egress[x].state);
 end;
 
 function routes_to_wrap(x : side_t) : boolean;
@@ -328,8 +334,8 @@ ruleset x : side_t; value : wrap_t do
   end;
 endruleset;
 
--- The hold is chosen afresh at every edge, so it may arrive and leave at any point of the other
--- egress's move. The edges after the move until this egress's own request arrives, in which the
+-- The hold is chosen afresh at every edge, so it may arrive and leave at any point of an outstanding
+-- move. The edges after the other egress's move until this egress's own request is issued, in which the
 -- controller still holds it, are left out. The model has no wrap grant, so here a held egress only
 -- starts no frame of its own.
 ruleset hold0 : boolean; hold1 : boolean; held0 : boolean; held1 : boolean do
@@ -353,11 +359,15 @@ ruleset hold0 : boolean; hold1 : boolean; held0 : boolean; held1 : boolean do
     started : boolean;
     frame : frame_t;
     held : array [side_t] of boolean;
+    obeyed : array [side_t] of boolean;
     decided_before : array [side_t] of array [flow_t] of budget_t;
   begin
     moved := false;
     held[0] := held0;
     held[1] := held1;
+    for r : side_t do
+      obeyed[r] := obeys_hold(r, held[r]);
+    endfor;
     decided_before := decided;
 
     -- transit words at the egress input register
@@ -427,7 +437,7 @@ ruleset hold0 : boolean; hold1 : boolean; held0 : boolean; held1 : boolean do
         endif;
         started := false;
 
-        if free & (!held[x] | HOLD_MISSES_STARTS)
+        if free & (!obeyed[x] | HOLD_MISSES_STARTS)
            & arrive[x].valid & arrive[x].index = 1 & arrive[x].frame.flow = CLASS_A
            & queue[x][QUEUE_PTQ].used = 0 & (egress[x].state != FORWARD | CUT_IN_FORWARD) then
           decide(arrive[x].frame);
@@ -474,7 +484,7 @@ ruleset hold0 : boolean; hold1 : boolean; held0 : boolean; held1 : boolean do
         endif;
 
         for q : queue_name_t do
-          if !started & free & (!held[x] | HOLD_MISSES_STARTS) & head_ready(queue[x][q]) then
+          if !started & free & (!obeyed[x] | HOLD_MISSES_STARTS) & head_ready(queue[x][q]) then
             frame := queue[x][q].entry[0];
             if egress[x].state = DROP | (egress[x].state = FORWARD & !frame.eligible) then
               decide(frame);

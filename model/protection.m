@@ -6,6 +6,9 @@ const
   NO_MOVE_HOLD : false;
   -- set by the make fragment to show that the checks catch a hold registered after the first request
   HOLD_AFTER_REQUEST : false;
+  -- set by the make fragment to show that the checks catch a hold that the egress ignores in the cycle in
+  -- which it takes its own request
+  OWN_REQUEST_MASKS_HOLD : false;
 
 type
   side_t : 0..1;
@@ -105,10 +108,10 @@ begin
   return target(x) != controller_request[x];
 end;
 
--- the egress masks its hold while its own request differs from its state
+-- the egress is held whenever its hold register is set, also in the cycle in which it takes a request
 function held(x : side_t) : boolean;
 begin
-  return egress_hold[x] & egress_request[x] = wrap_state[x];
+  return egress_hold[x] & (!OWN_REQUEST_MASKS_HOLD | egress_request[x] = wrap_state[x]);
 end;
 
 function targets() : targets_t;
@@ -128,6 +131,21 @@ begin
       hold_stage[x] := 0;
     endif;
   endfor;
+end;
+
+-- A frame that an egress starts once the change has reached its registers, while its state differs from
+-- its target, makes a later move wait for it: the move after the other egress's move, or, once it has
+-- taken a request that a flap has already undone, its own move back.
+procedure start_frame(x : side_t);
+begin
+  if hold_stage[x] = 2 & wrap_state[x] != target(x) & pending then
+    if pending_side != x then
+      error "a move waits for a frame begun after the change was seen";
+    elsif pending_value = wrap_state[x] then
+      error "an egress starts a frame after taking a request that its target has already left";
+    endif;
+  endif;
+  in_frame[x] := true;
 end;
 
 procedure controller_hold_edge();
@@ -236,17 +254,13 @@ ruleset x : side_t do
     undefine pending_value;
   end;
 
-  -- An egress at a frame boundary takes a request that has arrived before it starts a frame. A frame
-  -- that it starts once the change has reached its registers, while its own move waits for the other
-  -- egress's move, would make the move take the other egress's frame and this one, two frames.
+  -- An egress at a frame boundary takes a request that has arrived before it starts a frame, or in the
+  -- same cycle.
   rule "egress starts a frame"
     !in_frame[x] & egress_request[x] = wrap_state[x] & (NO_MOVE_HOLD | !held(x))
   ==>
   begin
-    if hold_stage[x] = 2 & wrap_state[x] != target(x) & pending & pending_side != x then
-      error "a move waits for a frame begun after the change was seen";
-    endif;
-    in_frame[x] := true;
+    start_frame(x);
   end;
 
   rule "egress ends its frame"
@@ -256,24 +270,30 @@ ruleset x : side_t do
     in_frame[x] := false;
   end;
 
-  -- egress takes the request at one of its frame boundaries
-  rule "egress frame boundary"
-    egress_request[x] != wrap_state[x] & !in_frame[x]
-  ==>
-  begin
-    if egress_request[x] = FORWARD & wrap_state[other(x)] != OFF then
-      error "forward requested while the other egress is not off";
-    endif;
-    if wrap_state[x] = OFF & wrap_state[other(x)] = FORWARD then
-      error "egress leaves off while the other egress forwards";
-    endif;
-    if acknowledge[x].valid then
-      error "acknowledgement overrun";
-    endif;
-    wrap_state[x] := egress_request[x];
-    acknowledge[x].valid := true;
-    acknowledge[x].value := egress_request[x];
-  end;
+  -- egress takes the request at one of its frame boundaries, and may start a frame in the new state in
+  -- the same cycle unless it is held
+  ruleset start : boolean do
+    rule "egress frame boundary"
+      egress_request[x] != wrap_state[x] & !in_frame[x] & (!start | NO_MOVE_HOLD | !held(x))
+    ==>
+    begin
+      if egress_request[x] = FORWARD & wrap_state[other(x)] != OFF then
+        error "forward requested while the other egress is not off";
+      endif;
+      if wrap_state[x] = OFF & wrap_state[other(x)] = FORWARD then
+        error "egress leaves off while the other egress forwards";
+      endif;
+      if acknowledge[x].valid then
+        error "acknowledgement overrun";
+      endif;
+      wrap_state[x] := egress_request[x];
+      acknowledge[x].valid := true;
+      acknowledge[x].value := egress_request[x];
+      if start then
+        start_frame(x);
+      endif;
+    end;
+  endruleset;
 
 endruleset;
 

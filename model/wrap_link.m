@@ -1,6 +1,7 @@
 const
   DEPTH : 6;
-  PACE_LIMIT : 3;
+  CUT_LIMIT : 3;
+  PACE_LIMIT : 2;
   FRAME_WORDS : 3;
   DRAIN_GAP : 3;
   STALL_LIMIT : 8;
@@ -12,6 +13,7 @@ const
   CUT_WITHOUT_GRANT : false;
   HOLD_MISSES_STARTS : false;
   HOLD_MISSES_GRANTS : false;
+  OWN_REQUEST_MASKS_HOLD : false;
 
 type
   side_t : 0..1;
@@ -102,13 +104,13 @@ begin
   return f = CLASS_A ? 2 : 1;
 end;
 
--- The controller holds an egress only while a move of the other egress is outstanding. The egress
--- masks the hold while its own request register differs from its state.
+-- The controller holds an egress only while a move is outstanding: the other egress's, or, after a flap,
+-- its own once its request register differs from its state.
 function may_hold(x : side_t) : boolean;
 begin
-  return (protection_request[other(x)] != egress[other(x)].state
-          | egress[other(x)].request != egress[other(x)].state)
-         & egress[x].request = egress[x].state;
+  return protection_request[other(x)] != egress[other(x)].state
+         | egress[other(x)].request != egress[other(x)].state
+         | egress[x].request != egress[x].state;
 end;
 
 function head_ready(q : queue_t) : boolean;
@@ -335,9 +337,9 @@ ruleset x : side_t; value : wrap_t do
   end;
 endruleset;
 
--- The hold register is chosen afresh at every edge, so the hold may arrive and leave at any point of
--- the other egress's move, against any state of the grant pipeline. The edges after the move until
--- this egress's own request arrives, in which the controller still holds it, are left out.
+-- The hold register is chosen afresh at every edge, so the hold may arrive and leave at any point of an
+-- outstanding move, against any state of the grant pipeline. The edges after the other egress's move
+-- until this egress's own request is issued, in which the controller still holds it, are left out.
 ruleset held0 : boolean; held1 : boolean do
   rule "core clock edge"
     (egress[0].count = 0 | egress[0].drain_wait < DRAIN_GAP)
@@ -360,7 +362,7 @@ ruleset held0 : boolean; held1 : boolean do
     out_free : boolean;
     txf_level : 0..DEPTH + 2;
     pace_ok : boolean;
-    burst_room : boolean;
+    cut_room : boolean;
     class_a : boolean;
     wrap_sof : boolean;
     own_pending : boolean;
@@ -395,6 +397,7 @@ ruleset held0 : boolean; held1 : boolean do
     route_next : route_t;
     ptq_started : array [side_t] of boolean;
     held : array [side_t] of boolean;
+    obeyed : boolean;
     decided_before : array [side_t] of array [flow_t] of budget_t;
   begin
     moved := false;
@@ -421,6 +424,9 @@ ruleset held0 : boolean; held1 : boolean do
       x := step;
       y := other(x);
 
+      -- the egress obeys its hold also in the edge in which it takes its own request
+      obeyed := held[x] & !(OWN_REQUEST_MASKS_HOLD & old[x].request != old[x].state);
+
       -- output register hand-over
       room_sure := old[x].count_seen < DEPTH;
       txf_accept := old[x].txf_hold & old[x].count < DEPTH;
@@ -432,7 +438,7 @@ ruleset held0 : boolean; held1 : boolean do
 
       txf_level := old[x].count_seen + (old[x].txf_hold ? 1 : 0);
       pace_ok := txf_level < PACE_LIMIT;
-      burst_room := txf_level <= PACE_LIMIT;
+      cut_room := txf_level < CUT_LIMIT;
 
       class_a := trs_valid[x] & trs[x].index = 0 & trs[x].frame.flow = CLASS_A;
       wrap_sof := wrap_in_valid[x] & old[y].out.index = 0;
@@ -447,10 +453,10 @@ ruleset held0 : boolean; held1 : boolean do
       -- cut-through
       cut_take := false;
       cut_dest := TO_NONE;
-      if !old[x].open & class_a & old[x].ptq_empty & !own_block & (!held[x] | HOLD_MISSES_STARTS) then
+      if !old[x].open & class_a & old[x].ptq_empty & !own_block & (!obeyed | HOLD_MISSES_STARTS) then
         switch mode
         case OFF:
-          cut_take := out_free & burst_room;
+          cut_take := out_free & cut_room;
           cut_dest := TO_TXF;
         case FORWARD:
           if trs[x].frame.eligible then
@@ -484,7 +490,7 @@ ruleset held0 : boolean; held1 : boolean do
 
       queue_take := false;
       queue_dest := TO_NONE;
-      if !old[x].open & queue_found & !cut_take & !own_block & (!held[x] | HOLD_MISSES_STARTS) then
+      if !old[x].open & queue_found & !cut_take & !own_block & (!obeyed | HOLD_MISSES_STARTS) then
         switch mode
         case OFF:
           queue_take := pace_ok & out_free;
@@ -643,7 +649,7 @@ ruleset held0 : boolean; held1 : boolean do
       if open_next & source_next = WRAP then
         ready_next := dest_next = TO_NONE | wrap_level < PACE_LIMIT;
         auth_next := ready_next;
-      elsif state_next = OFF & !open_next & wrap_level <= PACE_LIMIT & (!held[x] | HOLD_MISSES_GRANTS) then
+      elsif state_next = OFF & !open_next & wrap_level < CUT_LIMIT & (!obeyed | HOLD_MISSES_GRANTS) then
         ready_next := last_wrap_next ? !own_pending : (wrap_sof & !take_wrap);
       endif;
 

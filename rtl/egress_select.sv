@@ -93,7 +93,12 @@ module egress_select #(
   localparam logic [1:0] ROUTE_PTQ = 2'd2;
   localparam logic [1:0] ROUTE_STQ = 2'd3;
 
-  localparam logic [6:0] PACE_LIMIT = 7'(DEPTH - 3);
+  // A cut-through or wrap frame cannot wait, and its words after the header arrive every eight byte
+  // times. A word ahead of it can take nine on the line (in a frame of three words with its terminate,
+  // idle and start), so the words ahead may fill only about eight ninths of the FIFO beyond the header's
+  // room. Queued words are paced one entry lower, so that every frame boundary has that room.
+  localparam logic [6:0] CUT_LIMIT = 7'((8 * DEPTH - 21) / 9);
+  localparam logic [6:0] PACE_LIMIT = CUT_LIMIT - 7'd1;
 
   // add stream skid buffer
   logic [69:0] add_entry [2];
@@ -191,11 +196,11 @@ module egress_select #(
   // pacing of queued frames
   logic [6:0] txf_level;
   logic       pace_ok;
-  logic       burst_room;
+  logic       cut_room;
 
   assign txf_level = 7'(count_seen) + 7'(txf_hold);
   assign pace_ok = txf_level < PACE_LIMIT;
-  assign burst_room = txf_level <= PACE_LIMIT;
+  assign cut_room = txf_level < CUT_LIMIT;
 
   // source words
   logic        class_a;
@@ -250,11 +255,11 @@ module egress_select #(
   // the link, so a new state takes it over instead of waiting.
   logic retarget;
 
-  // While a move for this egress waits for its request, no frame of its own starts and no wrap grant
-  // is given. A wrap frame already granted is still taken.
+  // While the controller holds the egress, no frame of its own starts and no wrap grant is given, also
+  // in the cycle in which it takes a request. A wrap frame already granted is still taken.
   logic held;
 
-  assign held = hold & (request == state);
+  assign held = hold;
   assign mode = open ? state : request;
   assign retarget = open & (dest == DEST_WRAP) & wrap_hold & out_sof & ~wrap_commit & (request != STATE_FORWARD);
   assign take_wrap = ~open & ready_d2 & wrap_sof;
@@ -276,7 +281,7 @@ module egress_select #(
   assign wrap_level = txf_level + 7'(wrap_word) + 7'(auth_d0) + 7'(auth_d1);
   assign wrap_open_next = open ? ((source == SOURCE_WRAP) & ~(wrp_in_valid & wrp_in_eof)) : (take_wrap & ~wrp_in_eof);
   assign wrap_drop_next = open ? ((dest == DEST_NONE) | cut_now) : ~((request == STATE_OFF) & ~txf_closed & out_free);
-  assign grant_own = ~open & ~held & (request == STATE_OFF) & ~txf_closed & ((txf_level + 7'(auth_d0) + 7'(auth_d1)) <= PACE_LIMIT)
+  assign grant_own = ~open & ~held & (request == STATE_OFF) & ~txf_closed & ((txf_level + 7'(auth_d0) + 7'(auth_d1)) < CUT_LIMIT)
                      & (last_wrap ? ~own_pending : wrap_waiting);
   assign grant_next = grant_own & ~take_wrap;
 
@@ -300,7 +305,7 @@ module egress_select #(
     if (!open && trs_valid && trs_sof && class_a && ptq_empty && !own_block && !held) begin
       case (mode)
         STATE_OFF: begin
-          cut_take = out_free & ~txf_closed & burst_room;
+          cut_take = out_free & ~txf_closed & cut_room;
           cut_dest = DEST_TXF;
         end
         STATE_FORWARD: begin
