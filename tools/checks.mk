@@ -19,7 +19,7 @@ CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) +defin
 .PHONY: bist-final bist-final-selftest
 
 # the cases at the pins of the chip on its RTL, each with its negative test, which CI runs too
-CASES := config-copy counter-clear soft-reset-tx add-start add-reset
+CASES := config-copy counter-clear soft-reset-tx add-start add-reset cut-end wrap-flap
 .PHONY: cases cases-selftest
 cases: $(addsuffix -rtl,$(CASES))
 cases-selftest: $(addsuffix -selftest,$(CASES))
@@ -240,6 +240,13 @@ define altered_rtl
 endef
 DEPTH16_SED := -e 's/^\(  localparam int FIFO_DEPTH = \)6;$$/\116;/'
 
+# a copy of the RTL with clock-crossing FIFOs of 16 entries, the partition's rules set to match
+define depth16_rtl
+	$(call altered_rtl,$(1),polydeuces.sv,$(DEPTH16_SED),1)
+	sed -i 's/^\(  parameter int DEPTH = \)6$$/\116/' $(1)/rtl/rpr_span.sv
+	test $$(diff rtl/rpr_span.sv $(1)/rtl/rpr_span.sv | grep -c '^>') -eq 1
+endef
+
 # A case that a bench reports as a listed miss must have its row in signoff/pending, and a row whose case
 # passes must go. Arguments: folder, pass word, row key.
 define listed_miss
@@ -259,7 +266,7 @@ SOFT_RESET_BENCH := tb/tb_frame_pkg.sv tb/tb_line_source.sv tb/tb_line_monitor.s
 SOFT_RESET_DEEP := $(CHECKS_DIR)/soft_reset_tx_depth16
 soft-reset-tx-rtl: $(RTL_FILES) $(SOFT_RESET_BENCH) checks/chip_harness.svh
 	$(call run_bench,$(CHECKS_DIR)/soft_reset_tx_rtl,soft_reset_tx_tb,$(SOFT_RESET_BENCH) $(RTL_FILES),SOFTRESET,)
-	$(call altered_rtl,$(SOFT_RESET_DEEP),polydeuces.sv,$(DEPTH16_SED),1)
+	$(call depth16_rtl,$(SOFT_RESET_DEEP))
 	$(call run_bench,$(SOFT_RESET_DEEP),soft_reset_tx_tb,$(SOFT_RESET_BENCH) $(addprefix $(SOFT_RESET_DEEP)/,$(RTL_FILES)),SOFTRESET,)
 
 # The three transmitters take the line domain's reset again in a copy of the RTL, so the reset sends
@@ -280,13 +287,13 @@ ADD_HOST := checks/add_host.svh checks/chip_harness.svh checks/spi_host.svh
 add-start-rtl: $(RTL_FILES) $(ADD_START_BENCH) $(ADD_HOST)
 	$(call run_bench,$(CHECKS_DIR)/add_start_rtl,add_start_tb,$(ADD_START_BENCH) $(RTL_FILES),ADDSTART,)
 	$(call listed_miss,$(CHECKS_DIR)/add_start_rtl,ADDSTART,add-start:rise)
-	$(call altered_rtl,$(CHECKS_DIR)/add_start_depth16,polydeuces.sv,$(DEPTH16_SED),1)
+	$(call depth16_rtl,$(CHECKS_DIR)/add_start_depth16)
 	$(call run_bench,$(CHECKS_DIR)/add_start_depth16,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_depth16/,$(RTL_FILES)),ADDSTART,)
 	$(call listed_miss,$(CHECKS_DIR)/add_start_depth16,ADDSTART,add-start:rise)
 
 add-reset-rtl: $(RTL_FILES) $(ADD_RESET_BENCH) $(ADD_HOST)
 	$(call run_bench,$(CHECKS_DIR)/add_reset_rtl,add_reset_tb,$(ADD_RESET_BENCH) $(RTL_FILES),ADDRESET,)
-	$(call altered_rtl,$(CHECKS_DIR)/add_reset_depth16,polydeuces.sv,$(DEPTH16_SED),1)
+	$(call depth16_rtl,$(CHECKS_DIR)/add_reset_depth16)
 	$(call run_bench,$(CHECKS_DIR)/add_reset_depth16,add_reset_tb,$(ADD_RESET_BENCH) $(addprefix $(CHECKS_DIR)/add_reset_depth16/,$(RTL_FILES)),ADDRESET,)
 
 # The add port's line receiver takes start_enable from add_ready itself, as in release 1.3, so a start is
@@ -306,3 +313,38 @@ NO_PENDING_SED := -e 's/^\(  localparam logic \[1:0\] RELEASE_PENDING = 2.b\)10;
 add-reset-selftest: $(RTL_FILES) $(ADD_RESET_BENCH) $(ADD_HOST)
 	$(call altered_rtl,$(CHECKS_DIR)/add_reset_bad,add_admission.sv,$(NO_PENDING_SED),1)
 	$(call run_bad_bench,$(CHECKS_DIR)/add_reset_bad,add_reset_tb,$(ADD_RESET_BENCH) $(addprefix $(CHECKS_DIR)/add_reset_bad/,$(RTL_FILES)),ADDRESET,,add reset over a full half: the first frame left on west_tx with byte 32 on differing)
+
+# A class A frame cut through behind queued frames, with end words of one and two bytes, unwrapped and
+# wrapped, at the depth as built and at 16 (a copy of the top and the partition with both depths at 16).
+# Every word of a cut-through or wrap frame must find room at the egress output register. Then a flap of
+# the west span while the east egress forwards, which must leave it forwarding within the wrap bound.
+.PHONY: cut-end-rtl cut-end-selftest wrap-flap-rtl wrap-flap-selftest
+CUT_END_BENCH := tb/tb_frame_pkg.sv tb/tb_line_source.sv tb/tb_line_monitor.sv tb/tb_spi_master.sv checks/cut_end_tb.sv
+CUT_END_DEEP := $(CHECKS_DIR)/cut_end_depth16
+CUT_END_BAD := $(CHECKS_DIR)/cut_end_bad
+CUT_END_LINE := tries damaged Y: first depth 6, unwrapped, Y 1457 bytes behind X and the client frame, gap [0-9]*, \
+  cut through: Y left as 1449 bytes ending with 0xfe
+WRAP_FLAP_BENCH := tb/tb_frame_pkg.sv tb/tb_line_source.sv tb/tb_line_monitor.sv tb/tb_spi_master.sv \
+  checks/wrap_flap_tb.sv
+WRAP_FLAP_BAD := $(CHECKS_DIR)/wrap_flap_bad
+
+cut-end-rtl: $(RTL_FILES) $(CUT_END_BENCH)
+	$(call depth16_rtl,$(CUT_END_DEEP))
+	$(call run_bench,$(CHECKS_DIR)/cut_end_rtl,cut_end_tb,$(CUT_END_BENCH) $(RTL_FILES),CUTEND,+fifo_depth=6)
+	$(call run_bench,$(CUT_END_DEEP),cut_end_tb,$(CUT_END_BENCH) $(addprefix $(CUT_END_DEEP)/,$(RTL_FILES)),CUTEND,+fifo_depth=16)
+
+# The release 1.3 rule in a copy: queued words paced below DEPTH - 3, and a cut-through start in off and a
+# wrap grant on room for the three header words alone.
+HEADER_ROOM_SED := -e "s/^\(  localparam logic \[6:0\] CUT_LIMIT = \)7'((8 \* DEPTH - 21) \/ 9);$$/\17'(DEPTH - 2);/"
+cut-end-selftest: $(RTL_FILES) $(CUT_END_BENCH)
+	$(call altered_rtl,$(CUT_END_BAD),egress_select.sv,$(HEADER_ROOM_SED),1)
+	$(call run_bad_bench,$(CUT_END_BAD),cut_end_tb,$(CUT_END_BENCH) $(addprefix $(CUT_END_BAD)/,$(RTL_FILES)),CUTEND,+fifo_depth=6,$(CUT_END_LINE))
+
+wrap-flap-rtl: $(RTL_FILES) $(WRAP_FLAP_BENCH) checks/chip_harness.svh
+	$(call run_bench,$(CHECKS_DIR)/wrap_flap_rtl,wrap_flap_tb,$(WRAP_FLAP_BENCH) $(RTL_FILES),WRAPFLAP,)
+
+# The release 1.3 hold in a copy: the egress ignores it while its request differs from its state.
+HOLD_SED := -e 's/^  assign held = hold;$$/  assign held = hold \& (request == state);/'
+wrap-flap-selftest: $(RTL_FILES) $(WRAP_FLAP_BENCH) checks/chip_harness.svh
+	$(call altered_rtl,$(WRAP_FLAP_BAD),egress_select.sv,$(HOLD_SED),1)
+	$(call run_bad_bench,$(WRAP_FLAP_BAD),wrap_flap_tb,$(WRAP_FLAP_BENCH) $(addprefix $(WRAP_FLAP_BAD)/,$(RTL_FILES)),WRAPFLAP,,flaps did not leave the east egress forwarding)
