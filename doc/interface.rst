@@ -487,4 +487,4 @@ steer bit of span X, the egress facing span X drops its frames (``drop_isolated`
 are steered by the updated table. When span X recovers, its egress returns to off at a frame boundary.
 Every cutover falls between frames on both ports. Every wrap, isolation and recovery completes
 within one maximum frame at line rate and 8 core cycles (20.85 us) after the pin changes, a single
-move within 20.54 us and a second failure within 20.61 us.
+move within 20.64 us and a second failure within 20.71 us.

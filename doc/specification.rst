@@ -200,8 +200,8 @@ central channel.
 A class A frame is cut through when, in the cycle its first word is in the transit input register,
 no frame is open at the egress, its output register is free or being emptied, the PTQ is empty
 (no stored frame, none being written, nothing prefetched) and no wrap grant of that egress is
-outstanding. In off, the transmit FIFO must also have room for the three header words (count seen +
-held word <= ``DEPTH`` - 3, see below). In forward, the grant of the other egress must have been
+outstanding. In off, the transmit FIFO must also have the room of a cut-through frame (count seen +
+held word < ``CUT_LIMIT``, see below). In forward, the grant of the other egress must have been
 seen, except for a frame with ``we`` = 0, which is discarded without one. In drop, the frame is
 discarded. Otherwise the frame goes whole into the PTQ. A class A frame that is queued behind another
 keeps its order, because a frame is cut through only past an empty PTQ. The PTQ's empty flag is
@@ -217,20 +217,29 @@ The core writes a transmit FIFO at one word a cycle, while ``line_tx`` takes one
 slots, 102.9 ns or about 12.1 core cycles. A queued frame would therefore fill the FIFO and leave a
 following cut-through frame waiting for room, 30 to 42 cycles after a 200-word frame.
 
-The egress writes a word of a queued frame (PTQ, STQ, add or a paced wrap frame) only while
+A cut-through frame and a wrap frame cannot wait. Their three header words go in back to back, and
+their later words arrive once every eight byte slots, while a word already in the FIFO can take nine
+on the line, because a frame of three words also sends its terminate, an idle and the next start.
+With U words ahead of the frame, every word finds an entry when 8U + 3(U / 3 + 1) <= 8 x ``DEPTH`` -
+26 (integer division), which allows for the write-side count lagging a read by about three cycles. A
+class A frame is cut through in off, and an egress grants a wrap frame, only while
 
-    count seen + held word < DEPTH - 3
+    count seen + held word (+ wrap words granted and not yet arrived) < CUT_LIMIT = (8 x DEPTH - 21) / 9
 
-where the count seen is the FIFO's write-side count and the held word is a word in the egress output
-register that has not yet been written. At every frame boundary at least three entries are free, so
-the three header words of a cut-through frame go in back to back. Its later words arrive at the
-receive line rate and leave at the transmit line rate, both 77.76 MHz, and the FIFO keeps its margin
-over a maximum frame. Queued frames are paced at line rate with four or five words in the FIFO,
-about 50 core cycles of line time, so the line never waits for the core.
+and the egress writes a word of a queued frame (PTQ, STQ, add or a paced wrap frame) only while
+
+    count seen + held word < PACE_LIMIT = CUT_LIMIT - 1
+
+so that every frame boundary leaves a following cut-through frame its room. The count seen is the
+FIFO's write-side count, and the held word is a word in the egress output register that has not yet
+been written. ``CUT_LIMIT`` is 3 at a depth of 6 and 11 at 16, and meets the condition above at every
+depth from 6 to 16, with 3 byte slots to spare at 6. At a depth of 6, queued frames are paced at line
+rate with two words in the FIFO when the line takes one (one just after), about 24 core cycles of
+line time, so the line never waits for the core.
 
 The held word is counted because the FIFO count does not show it yet. Without it, the word would
-take one of the three free entries, and the third header word of a following cut-through frame would
-wait in the output register for the line to take a word.
+take one of the free entries, and a word of a following cut-through frame would wait in the output
+register for the line to take a word.
 
 Egress scheduler and wrap link
 ------------------------------
@@ -247,7 +256,7 @@ At its frame boundary (no frame open) an egress chooses, highest first:
 The wrap link between the egresses is not a plain valid and ready handshake, because the wrap stream
 can carry a cut-through frame, whose words cannot wait. ``wrp_in_ready`` is a grant that admits a
 first word two cycles later. The receiving egress grants at its frame boundary when its FIFO has
-room for three words, and then starts no frame of its own while the grant is outstanding. It takes
+the room of a cut-through frame (``CUT_LIMIT``, FIFO depth and pacing), and then starts no frame of its own while the grant is outstanding. It takes
 every valid word of an open wrap frame. The sending egress registers ``wrp_out_ready`` once, holds a
 first word in its output register until the grant rule admits it, presents the words of a queued
 frame only under a grant given after the first word was taken (so the receiver paces them against its
@@ -291,7 +300,9 @@ undone.
 
 While a move for an egress waits (its target differs from its request), the controller holds the
 egress (``prot_wrap_hold``). A held egress starts no frame of its own and gives no wrap grant at its
-frame boundary until its request has arrived. It still finishes an open frame and takes a wrap frame
+frame boundary for as long as the hold is 1, also in the cycle in which it takes a request. So after
+a flap it cannot begin a frame in a state that the controller is already moving it out of. It still
+finishes an open frame and takes a wrap frame
 that it granted before. So an egress that must wait for the other's move has no frame begun after
 the change to finish when its own request comes. A held egress drains none of its queues, also in
 drop. Frames that arrive during the hold are queued and leave under the new state, and a queue that
@@ -305,9 +316,9 @@ or drop under an earlier grant is discarded as isolated.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The protocol is checked by three Murphi models in ``model/``, run by ``make model`` with rumur. Each
-verifier runs for about a minute on four threads. Each model also runs with a fault switched on and
-must report it.
+The protocol is checked by three Murphi models in ``model/``, run by ``make model`` with rumur. On four
+threads the egress and wrap link verifiers run for about three minutes each and the message model's
+for seconds. Each model also runs with faults switched on and must report each.
 
 The message model (``protection.m``) holds the span pins, the synchronized status, the host's steer
 bits, the controller's requests and the egresses' acknowledgements as messages, and the two wrap
@@ -316,8 +327,10 @@ recover in every order, flap without bound and may be seen late, and the host ma
 at any time. The model checks that two egresses never forward, that a forwarding egress always feeds
 an egress that is off, that at most one request is outstanding, that the controller settles within
 four moves while its inputs hold, and that from every state the wrap states can reach their targets.
-Each egress also starts and ends frames, and takes a request only between them. The model checks that
-no egress starts a frame while its own move waits for the other egress's move. It has 12,608 states.
+Each egress also starts and ends frames, and takes a request only between them, where it may start a
+frame in the new state in the same cycle. The model checks that no egress starts a frame while its
+own move waits for the other egress's move, or after taking a request that a flap has already undone.
+It has 454,912 states.
 Without the order rules it reports an egress that leaves off while the other forwards. In that case
 both spans fail a few cycles apart, and the second egress is moved to drop while the first still
 forwards into it. Without the hold it reports that both spans fail, the forwarding egress is asked to
@@ -331,14 +344,14 @@ words. Wrap states change under any sequence of requests that keeps the order ru
 that every frame is sent whole or lawfully dropped (ineligible in forward, isolated in drop), that no
 frame is duplicated, that each class stream of a ringlet is taken by its scheduler in order, that no
 cut-through word is lost, and that no five cycles pass without progress while work is pending. It
-has 11.6 million states.
+has 20.1 million states.
 
 The wrap link model (``wrap_link.m``) runs the two egress selectors as built, register by register:
 the scheduler, pacing with the held word, the PTQ empty flag as registered (two cycles after a write
 and one after the last read), the grant two cycles ahead, parking, the take-over of a first word that
 waits for its grant, and frames of three words. Besides the checks of the egress model, it checks
 that the sending and receiving egress agree on every word of the wrap link and that a registered FIFO
-count never reads below the FIFO's own. It has 12.7 million states.
+count never reads below the FIFO's own. It has 16.9 million states.
 
 What the models found and what was decided:
 
@@ -358,7 +371,9 @@ What the models found and what was decided:
   egress discarded an ineligible cut-through frame and when the other egress carried the forwarded
   frame and started its own once both had ended. The same can happen in recovery, when one egress
   goes off and the other then enters forward. The controller's hold closes it, and the message model
-  reports the case without the hold.
+  reports the case without the hold. An egress that ignored its hold in the cycle in which it took
+  a request started a frame in a state that a flap had already undone, and every model reports that
+  case.
 * No other fault was found in the rules of this section or in the egress selectors as built.
 * Pacing on the FIFO count without the held word also passed in both egress models, whose frames
   are no longer than the three header words. The design counts the held word, for margin.
@@ -372,7 +387,8 @@ and BIST. The egress model does not cut through in forward, which the wrap link 
 The egress models limit wrap state changes to four (three in the wrap link model) and frames to two
 class A, one class B and one add frame on ringlet 0 and one class A frame on ringlet 1 (no add frame
 in the wrap link model). The message model lets an egress reach a frame boundary at any time. The
-egress and wrap link models do not model the hold, which only keeps an egress from starting a frame.
+egress and wrap link models leave out the edges between the end of the other egress's move and the
+issue of the egress's own request, in which the controller still holds it.
 
 Wrap budget
 ~~~~~~~~~~~
@@ -386,7 +402,7 @@ Step                                   Time                           Core cycle
 synchronizer                           2 to 3 edges                   3
 controller request register            1 edge                         1
 egress request register                1 edge                         1
-frame in progress at the egress        1,592 x 12.86 ns = 20.47 us
+frame in progress at the egress        1,600 x 12.86 ns = 20.58 us
 wrap link, a forwarded frame's end     2 edges                        2
 state register (acknowledgement)       1 edge                         1
 second egress: controller state        1 edge                         1
@@ -397,19 +413,20 @@ second egress: state register          1 edge                         1
 
 An egress is inside a frame for less than the frame's time on the line. A cut-through frame reaches
 the egress only once its three header words (24 bytes) are in the receive FIFO, and a queued frame
-ends at the egress with at least three words still in the transmit FIFO, so a maximum frame holds
-its egress for at most 1,592 byte times. The first failure and every recovery step that moves one
-egress take at most 20.47 us and 8 cycles (20.54 us). After a second failure, and in a recovery from
+ends at the egress with at least two words still in the transmit FIFO, so a maximum frame holds its
+egress for at most 1,600 byte times. The first failure and every recovery step that moves one egress
+take at most 20.58 us and 8 cycles (20.64 us). After a second failure, and in a recovery from
 both spans failed, the two egresses move one after the other. The hold is registered with the first
 request, so neither egress starts a frame after that cycle, and the frame that the second egress may
 still be finishing ends within the same maximum frame as the first egress's. The second egress then
-follows in the four cycles after the first acknowledgement. The worst case is 20.47 us and 12
-cycles (20.57 us), within the target of 20.85 us. A second failure while the first move still waits
+follows in the four cycles after the first acknowledgement. The worst case is 20.58 us and 12
+cycles (20.68 us), within the target of 20.85 us. A second failure while the first move still waits
 for its frame gives three moves in a row. Each egress is held from the change that concerns it, so
 only one move waits for a frame. It is the first, or, where the first egress enters forward at once
 and opens a frame before the second failure's hold reaches it, the move out of forward. Each other
-move adds its four register cycles, 20.47 us and 16 cycles (20.61 us) at most. A status pulse shorter than the synchronizer's sampling can be missed, so the span status
-inputs must be held as levels.
+move adds its four register cycles, 20.58 us and 16 cycles (20.71 us) at most. A status pulse
+shorter than the synchronizer's sampling can be missed, so the span status inputs must be held as
+levels.
 
 Clocks, modes and resets
 ------------------------
