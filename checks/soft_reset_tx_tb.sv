@@ -41,8 +41,13 @@ module soft_reset_tx_tb;
   logic       host_cs_n;
   logic       host_mosi;
 
-  tb_line_source u_src_west (.clk(west_rx_clk), .ready(1'b1), .gated(1'b0), .data(source_data[0]), .ctl(source_ctl[0]));
-  tb_line_source u_src_east (.clk(east_rx_clk), .ready(1'b1), .gated(1'b0), .data(source_data[1]), .ctl(source_ctl[1]));
+  // the receive domains run on core_clk in test mode, and the sources with them
+  logic on_core = 1'b0;
+  wire  west_source_clk = on_core ? core_clk : west_rx_clk;
+  wire  east_source_clk = on_core ? core_clk : east_rx_clk;
+
+  tb_line_source u_src_west (.clk(west_source_clk), .ready(1'b1), .gated(1'b0), .data(source_data[0]), .ctl(source_ctl[0]));
+  tb_line_source u_src_east (.clk(east_source_clk), .ready(1'b1), .gated(1'b0), .data(source_data[1]), .ctl(source_ctl[1]));
 
   always @(source_data[0], source_ctl[0]) {west_rx_data, west_rx_ctl} = {source_data[0], source_ctl[0]};
   always @(source_data[1], source_ctl[1]) {east_rx_data, east_rx_ctl} = {source_data[1], source_ctl[1]};
@@ -50,15 +55,20 @@ module soft_reset_tx_tb;
 
   tb_spi_master u_spi (.sck(host_sck), .cs_n(host_cs_n), .mosi(host_mosi), .miso(spi_miso));
 
+  // A chip reset cuts the frames on the pins, which the monitors then tolerate. The drop port's low data
+  // bits carry the scan outputs in test mode, so its monitor is off there.
+  logic relax_ports = 1'b0;
+  logic drop_watched = 1'b1;
+
   tb_line_monitor #(.NAME("east_tx"), .PORT(PORT_EAST)) u_mon_east (
-    .clk(east_tx_clk), .data(east_tx_data), .ctl(east_tx_ctl), .relaxed(1'b0), .chip_rst_n(rst_n),
+    .clk(east_tx_clk), .data(east_tx_data), .ctl(east_tx_ctl), .relaxed(relax_ports), .chip_rst_n(rst_n),
     .watched(1'b1));
   tb_line_monitor #(.NAME("west_tx"), .PORT(PORT_WEST)) u_mon_west (
-    .clk(west_tx_clk), .data(west_tx_data), .ctl(west_tx_ctl), .relaxed(1'b0), .chip_rst_n(rst_n),
+    .clk(west_tx_clk), .data(west_tx_data), .ctl(west_tx_ctl), .relaxed(relax_ports), .chip_rst_n(rst_n),
     .watched(1'b1));
   tb_line_monitor #(.NAME("drop"), .PORT(PORT_DROP)) u_mon_drop (
-    .clk(drop_clk), .data(drop_data), .ctl(drop_ctl), .relaxed(1'b0), .chip_rst_n(rst_n),
-    .watched(1'b1));
+    .clk(drop_clk), .data(drop_data), .ctl(drop_ctl), .relaxed(relax_ports), .chip_rst_n(rst_n),
+    .watched(drop_watched));
 
   int failures = 0;
 
@@ -86,6 +96,33 @@ module soft_reset_tx_tb;
         end else if (seen[port][8] === 1'b0) begin
           frame_bytes[port]++;
         end
+      end
+    end
+  end
+
+  // data slots in a row on each port, and idle while watched, on the forwarded clocks' common root
+  int data_run [3];
+  bit idle_watch = 1'b0;
+  bit idle_failed [3];
+  string idle_when;
+
+  always @(negedge east_tx_clk) begin
+    logic [8:0] seen [3];
+    bit idle;
+    seen[PORT_EAST] = {east_tx_ctl, east_tx_data};
+    seen[PORT_WEST] = {west_tx_ctl, west_tx_data};
+    seen[PORT_DROP] = {drop_ctl, drop_data};
+    for (int port = 0; port < 3; port++) begin
+      data_run[port] = seen[port][8] === 1'b0 ? data_run[port] + 1 : 0;
+      // drop_data[3:0] carry the scan outputs in test mode
+      if (port == PORT_DROP && test_mode === 1'b1) begin
+        idle = seen[port][8:4] === {1'b1, IDLE[7:4]};
+      end else begin
+        idle = seen[port] === {1'b1, IDLE};
+      end
+      if (idle_watch && !idle && !idle_failed[port]) begin
+        idle_failed[port] = 1'b1;
+        fail($sformatf("%s: ctl %b, data %02x %s", PORT_NAMES[port], seen[port][8], seen[port][7:0], idle_when));
       end
     end
   end
@@ -420,6 +457,80 @@ module soft_reset_tx_tb;
     check_idle(PORT_WEST, first[PORT_WEST], slots[PORT_WEST].size(), "with frames only for the node");
   endtask
 
+  task automatic wait_runs(int count, bit ports [3], output bit found);
+    int waited = 0;
+    found = 1'b0;
+    while (!found && waited < WAIT_CYCLES) begin
+      @(negedge east_tx_clk);
+      found = 1'b1;
+      for (int port = 0; port < 3; port++) begin
+        found &= !ports[port] || data_run[port] >= count;
+      end
+      waited++;
+    end
+  endtask
+
+  // Test mode with scan_en low, which puts every domain on core_clk and passes rst_n straight through
+  // every reset synchronizer. SPI is on core_clk too, so the node keeps its reset MAC of 0 and its
+  // frames carry that address. rst_n falls while the drop port and both transmit ports are in mid-frame,
+  // and every port must send idle while it is low and after the release.
+  task automatic test_mode_case();
+    bytes_t drop_frame;
+    bytes_t east_frame;
+    bytes_t west_frame;
+    bit found;
+
+    wait_quiet();
+    drop_watched = 1'b0;
+    rst_n = 1'b0;
+    #(100ns);
+    test_mode = 1'b1;
+    on_core = 1'b1;
+    #(100ns);
+    rst_n = 1'b1;
+    #(200ns);
+
+    // Class A frames are cut through, so each transit frame leaves while it arrives. The node's frame is
+    // sent whole from the drop queue while the frame behind it passes to east_tx.
+    drop_frame = ring(RING_MAX, 2'd1, 0, 48'h0);
+    east_frame = ring(RING_MAX, 2'd0, 0, STATION_MAC);
+    west_frame = ring(RING_MAX, 2'd0, 1, STATION_MAC);
+    send_ring(0, drop_frame);
+    send_ring(0, east_frame);
+    wait_runs(1, '{1'b1, 1'b0, 1'b0}, found);
+    if (!found) begin
+      fail("test mode: no frame on east_tx");
+      return;
+    end
+    send_ring(1, west_frame);
+    wait_runs(CUT_AFTER, '{1'b1, 1'b1, 1'b1}, found);
+    if (!found) begin
+      fail($sformatf("test mode: the three ports were never %0d bytes into a frame at once", CUT_AFTER));
+      return;
+    end
+
+    @(posedge core_clk);
+    #(CORE_HALF / 2);
+    $display("test mode: rst_n falls %0d, %0d and %0d bytes into the frames on east_tx, west_tx and drop",
+             data_run[PORT_EAST], data_run[PORT_WEST], data_run[PORT_DROP]);
+    relax_ports = 1'b1;
+    rst_n = 1'b0;
+    idle_when = "while rst_n is low in test mode";
+    idle_watch = 1'b1;
+    while (u_src_west.busy() || u_src_east.busy()) begin
+      @(negedge core_clk);
+    end
+    repeat (HOLD_CYCLES) @(negedge core_clk);
+
+    @(posedge core_clk);
+    #(CORE_HALF / 2);
+    rst_n = 1'b1;
+    idle_when = "after the release in test mode, with no frame sent";
+    repeat (QUIET_CYCLES) @(negedge core_clk);
+    idle_watch = 1'b0;
+    relax_ports = 1'b0;
+  endtask
+
   initial begin
     #(TIME_LIMIT);
     fail("time limit reached");
@@ -443,6 +554,7 @@ module soft_reset_tx_tb;
     for (int offset = 0; offset < 8; offset++) begin
       drop_case(offset);
     end
+    test_mode_case();
 
     violations = u_mon_east.violations + u_mon_west.violations + u_mon_drop.violations;
     if (violations != 0) begin
@@ -452,7 +564,8 @@ module soft_reset_tx_tb;
       $error("SOFTRESET FAIL %0d checks failed", failures);
     end else begin
       $display("SOFTRESET PASS a line reset ends the frames in progress on east_tx, west_tx and drop with the ",
-               "error character, the ports stay idle while it is held, and the frames after it leave whole");
+               "error character, the ports stay idle while it is held, and the frames after it leave whole, and a ",
+               "chip reset in test mode sends idle on all three at once");
     end
     $finish;
   end
