@@ -259,7 +259,8 @@ define listed_miss
 endef
 
 # A line soft reset in mid-frame on both transmit ports and on the drop port, then the frames held and
-# the frames after the release, at the chip's FIFO depth and on a copy of the RTL at a depth of 16
+# the frames after the release, and a chip reset in mid-frame on all three in test mode, at the chip's
+# FIFO depth and on a copy of the RTL at a depth of 16
 .PHONY: soft-reset-tx-rtl soft-reset-tx-selftest
 SOFT_RESET_BENCH := tb/tb_frame_pkg.sv tb/tb_line_source.sv tb/tb_line_monitor.sv tb/tb_spi_master.sv \
   checks/soft_reset_tx_tb.sv
@@ -273,9 +274,19 @@ soft-reset-tx-rtl: $(RTL_FILES) $(SOFT_RESET_BENCH) checks/chip_harness.svh
 # idle in place of the rest of the frame with no error character.
 SOFT_RESET_BAD := $(CHECKS_DIR)/soft_reset_tx_bad
 LINE_RESET_SED := -e 's/^\(\s*\.rst_n\s*\)(line_tx_rst_n),$$/\1(line_rst_n),/'
+
+# In a second copy the transmitters' reset reads 1 in test mode, as with the test bypass input of their
+# synchronizer stuck at 1, so rst_n closes their FIFOs but leaves the frames in progress running. The
+# copy changes the transmitters' reset pins rather than the synchronizer's input, which would also keep
+# them out of reset in operation.
+SOFT_RESET_TEST_BAD := $(CHECKS_DIR)/soft_reset_tx_test_bad
+TEST_BYPASS_SED := -e 's/^\(    \.rst_n     (line_tx_rst_n\)),$$/\1 | test_mode_p2c),/'
+TEST_BYPASS_LINE := east_tx: ctl 0, data [0-9a-f]* while rst_n is low in test mode
 soft-reset-tx-selftest: $(RTL_FILES) $(SOFT_RESET_BENCH) checks/chip_harness.svh
 	$(call altered_rtl,$(SOFT_RESET_BAD),polydeuces.sv,$(LINE_RESET_SED),3)
 	$(call run_bad_bench,$(SOFT_RESET_BAD),soft_reset_tx_tb,$(SOFT_RESET_BENCH) $(addprefix $(SOFT_RESET_BAD)/,$(RTL_FILES)),SOFTRESET,,east_tx: the frame cut by the line reset ended with control 07)
+	$(call altered_rtl,$(SOFT_RESET_TEST_BAD),polydeuces.sv,$(TEST_BYPASS_SED),3)
+	$(call run_bad_bench,$(SOFT_RESET_TEST_BAD),soft_reset_tx_tb,$(SOFT_RESET_BENCH) $(addprefix $(SOFT_RESET_TEST_BAD)/,$(RTL_FILES)),SOFTRESET,,$(TEST_BYPASS_LINE))
 
 # Client starts at the fall and the rise of add_ready, and resets of the add and datapath domains with
 # frames in the add queue, on the RTL and on a copy with 16-entry clock-crossing FIFOs
@@ -298,14 +309,20 @@ add-reset-rtl: $(RTL_FILES) $(ADD_RESET_BENCH) $(ADD_HOST)
 
 # The add port's line receiver takes start_enable from add_ready itself, as in release 1.3, so a start is
 # judged by add_ready one edge after the host sampled it. A second copy keeps that mend but leaves out of
-# the admission's count a start that line_rx takes once add_ready has fallen.
+# the admission's count a start that line_rx takes once add_ready has fallen. In a third the add_abandoned
+# event is the last value of the synchronized drop toggle alone, which counts every core cycle once an odd
+# number of frames has been dropped.
 LATE_START_SED := -e 's/^\(    \.start_enable  (\)add_start_enable)/\1add_ready_c2p)/'
 UNCOUNTED_START_SED := -e 's/\(started + {1.b0, frame_started\)}/\1 \& add_ready}/'
+DROP_EVENT_SED := -e "s/^\(      evt_add_dropped <= \)dropped_seen \^ dropped_last;$$/\11'b0 ^ dropped_last;/"
+DROP_EVENT_LINE := falling edge after an empty frame: add_abandoned grew by [0-9]*, wanted 1$$
 add-start-selftest: $(RTL_FILES) $(ADD_START_BENCH) $(ADD_HOST)
 	$(call altered_rtl,$(CHECKS_DIR)/add_start_late,polydeuces.sv,$(LATE_START_SED),1)
 	$(call altered_rtl,$(CHECKS_DIR)/add_start_uncounted,add_admission.sv,$(UNCOUNTED_START_SED),1)
 	$(call run_bad_bench,$(CHECKS_DIR)/add_start_late,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_late/,$(RTL_FILES)),ADDSTART,,falling edge after an empty frame: add_refused grew by 1)
 	$(call run_bad_bench,$(CHECKS_DIR)/add_start_uncounted,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_uncounted/,$(RTL_FILES)),ADDSTART,,falling edge three edges into a frame: add_ready rose while the frame started at E + 3 was open)
+	$(call altered_rtl,$(CHECKS_DIR)/add_start_drop_event,add_admission.sv,$(DROP_EVENT_SED),1)
+	$(call run_bad_bench,$(CHECKS_DIR)/add_start_drop_event,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_drop_event/,$(RTL_FILES)),ADDSTART,,$(DROP_EVENT_LINE))
 
 # A reset leaves no release pending in the admission, as in release 1.3, so add_ready rises after a reset
 # without the check for room in both halves.
