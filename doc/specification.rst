@@ -522,7 +522,8 @@ partitions        950 x 1,080 um each     four SRAMs as two facing pairs against
                                           registers in the pair channels, transit output and egress at
                                           the inner edge
 central channel   251 um wide             transit and wrap crossings, BIST bus, core clock trunk,
-                                          configuration
+                                          configuration, with a soft placement blockage that keeps logic
+                                          out and lets repair and clock buffers in
 west, east column 67 um wide              ``line_rx``, ``line_tx`` and the FIFOs of the span, placed
                                           from its pads without a region, since at about 0.128 mm² they
                                           fill more than the column

@@ -40,6 +40,15 @@ fix_macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 add_macro_halos $macro_halo
 
+# The central channel carries the partitions' crossings, the clock trunk and their buffers. A soft
+# blockage keeps the global placer's logic out of it: the client add path, drawn north by its nets to the
+# register file, filled it past what global routing could carry. Repairs and the tree still place
+# buffers there.
+set west_span [[[ord::get_db_block] findInst u_span_west] getBBox]
+set east_span [[[ord::get_db_block] findInst u_span_east] getBBox]
+set channel [odb::dbBlockage_create [ord::get_db_block] [$west_span xMax] [$west_span yMin] [$east_span xMin] [$west_span yMax]]
+$channel setSoft
+
 # keep-out at the north-east corner of the core
 add_corner_keepout $keepout_size {Metal1 Metal2 Metal3 Metal4 Metal5}
 
