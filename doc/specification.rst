@@ -316,8 +316,8 @@ or drop under an earlier grant is discarded as isolated.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The protocol is checked by three Murphi models in ``model/``, run by ``make model`` with rumur. On four
-threads the egress and wrap link verifiers run for about three minutes each and the message model's
+The protocol is checked by three Murphi models in ``model/``, run by ``make model`` with rumur. On two
+threads the egress and wrap link verifiers run for under three minutes each and the message model's
 for seconds. Each model also runs with faults switched on and must report each.
 
 The message model (``protection.m``) holds the span pins, the synchronized status, the host's steer
@@ -344,14 +344,14 @@ words. Wrap states change under any sequence of requests that keeps the order ru
 that every frame is sent whole or lawfully dropped (ineligible in forward, isolated in drop), that no
 frame is duplicated, that each class stream of a ringlet is taken by its scheduler in order, that no
 cut-through word is lost, and that no five cycles pass without progress while work is pending. It
-has 20.1 million states.
+has 11.2 million states.
 
 The wrap link model (``wrap_link.m``) runs the two egress selectors as built, register by register:
 the scheduler, pacing with the held word, the PTQ empty flag as registered (two cycles after a write
 and one after the last read), the grant two cycles ahead, parking, the take-over of a first word that
 waits for its grant, and frames of three words. Besides the checks of the egress model, it checks
 that the sending and receiving egress agree on every word of the wrap link and that a registered FIFO
-count never reads below the FIFO's own. It has 16.9 million states.
+count never reads below the FIFO's own. It has 5.6 million states.
 
 What the models found and what was decided:
 
@@ -384,9 +384,10 @@ The models leave out frames longer than three words and the line rate itself (th
 word at least every third or fourth cycle), queue overflow and its drops, the STQ threshold (the STQ
 is never over it), cut frames and transmit FIFO resets, ``err`` marks, header processing, resets
 and BIST. The egress model does not cut through in forward, which the wrap link model covers.
-The egress models limit wrap state changes to four (three in the wrap link model) and frames to two
-class A, one class B and one add frame on ringlet 0 and one class A frame on ringlet 1 (no add frame
-in the wrap link model). The message model lets an egress reach a frame boundary at any time. The
+The egress models limit wrap state changes to three (two in the wrap link model), so that each runs
+within five minutes with the hold of a flap, and frames to two class A, one class B and one add frame
+on ringlet 0 and one class A frame on ringlet 1 (no add frame in the wrap link model). Sequences of
+three moves are left to the egress model and the bench's wrap run. The message model lets an egress reach a frame boundary at any time. The
 egress and wrap link models leave out the edges between the end of the other egress's move and the
 issue of the egress's own request, in which the controller still holds it.
 

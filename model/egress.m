@@ -5,7 +5,7 @@ const
   DRAIN_GAP : 2;
   STALL_LIMIT : 5;
   QUEUE_FRAMES : 2;
-  REQUEST_LIMIT : 4;
+  REQUEST_LIMIT : 3;
 
   -- set by the make fragment to show that the checks catch each of these faults
   CUT_IN_FORWARD : false;

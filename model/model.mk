@@ -1,6 +1,6 @@
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 1200
+MODEL_TIMEOUT ?= 600
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -std=gnu11 -O2 -mcx16

@@ -6,7 +6,7 @@ const
   DRAIN_GAP : 3;
   STALL_LIMIT : 8;
   QUEUE_FRAMES : 2;
-  REQUEST_LIMIT : 3;
+  REQUEST_LIMIT : 2;
 
   -- set by the make fragment to show that the checks catch each of these faults
   GRANT_ONE_CYCLE : false;
