@@ -550,8 +550,8 @@ Run                             Input                                  Result
                                                                        after the event misses it
 ``make counter-clear-selftest`` counters fed from the ports without a  fails: a read one cycle after the event
                                 stage                                  returns it
-bench ``+test=bist              partition BIST stage loading on its    fails: the stages stay in BIST mode,
-+bist_faults``, workload        incoming enable and clear only         62 class A frames lost
+bench ``+test=bist``            partition BIST stage loading on its    fails: the stages stay in BIST mode,
+``+bist_faults``, workload      incoming enable and clear only         62 class A frames lost
 =============================== ====================================== =======================================
 
 On release 1.3 at 95eda52 the bench's BIST run with faults passed on the RTL and, from four starts

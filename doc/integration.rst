@@ -145,10 +145,10 @@ are tested by BIST.
 ================ ============== ============ ================
 Chain            Partition      Top flops    Length
 ================ ============== ============ ================
-0                1,160 (west)   1,737        2,897
-1                1,161 (west)   1,738        2,899
-2                1,160 (east)   1,737        2,897
-3                1,161 (east)   1,738        2,899
+0                1,163 (west)   1,740        2,903
+1                1,163 (west)   1,741        2,904
+2                1,163 (east)   1,740        2,903
+3                1,163 (east)   1,741        2,904
 ================ ============== ============ ================
 
 Each chain shifts through its partition segment first and then through the top's flops. The lengths

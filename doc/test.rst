@@ -52,18 +52,18 @@ Chains
 ~~~~~~
 
 Each chain enters a partition segment from its ``add_data`` pin and continues through a segment of the
-top to its ``drop_data`` pin. No chain inverts its data. The chip has 11,592 scan flops, 6,950 at the
-top and 2,321 in each partition, and 8 lockup latches (``scan_lockup_1`` to ``scan_lockup_8``) where a
+top to its ``drop_data`` pin. No chain inverts its data. The chip has 11,614 scan flops, 6,962 at the
+top and 2,326 in each partition, and 8 lockup latches (``scan_lockup_1`` to ``scan_lockup_8``) where a
 top segment changes clock tree. A lockup latch adds no shift cycle, so a bit reaches the scan output
 after exactly as many shifts as its chain has flops.
 
 ===== =============== ================ ================= ========== ==============
 Chain Scan in (lead)  Scan out (lead)  Partition segment Top flops  Length (flops)
 ===== =============== ================ ================= ========== ==============
-0     add_data[0] 41  drop_data[0] 34  west 0, 1,160     1,737      2,897
-1     add_data[1] 42  drop_data[1] 33  west 1, 1,161     1,738      2,899
-2     add_data[2] 43  drop_data[2] 32  east 0, 1,160     1,737      2,897
-3     add_data[3] 44  drop_data[3] 31  east 1, 1,161     1,738      2,899
+0     add_data[0] 41  drop_data[0] 34  west 0, 1,163     1,740      2,903
+1     add_data[1] 42  drop_data[1] 33  west 1, 1,163     1,741      2,904
+2     add_data[2] 43  drop_data[2] 32  east 0, 1,163     1,740      2,903
+3     add_data[3] 44  drop_data[3] 31  east 1, 1,163     1,741      2,904
 ===== =============== ================ ================= ========== ==============
 
 The lengths are those that ``checks/scan_chains.tcl`` traced in the final layouts of the release
@@ -260,8 +260,9 @@ row                                  cycle number, then ``scan_en``, ``test_mode
 
 In row c the inputs are those that the rising edge of cycle c takes, and the outputs are those expected
 before that edge, after c shifts. Inputs are 0 or 1. Outputs are 0, 1 or X, and X is not compared:
-before a chain's length in shifts its output is the unknown state of the chip, and the simulation
-compared each chain for 2,899 cycles from its length.
+before a chain's length in shifts its output is the unknown state of the chip. The pattern has 5,808
+cycles, twice the longest chain, and the simulation compared each chain from its length to the last
+cycle (2,905 or 2,904 cycles).
 
 BIST register sequence
 ~~~~~~~~~~~~~~~~~~~~~~
