@@ -3,6 +3,87 @@ Sign-off excerpts
 
 Verdict lines of the sign-off runs named below, copied from their output (notes left out).
 
+Release 1.4
+-----------
+
+Partition, in ``make signoff`` from a clean checkout at commit 0a85247 with ``--record``
+(``build/signoff/rpr_span``). The checkout had no locked files beside it, so ``lock`` was not
+applicable there::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 5 s
+    PASS  grid         7 of 7 items passed, 30 s
+    PASS  placement    3 of 3 items passed, 33 s
+    PASS  antenna      1 of 1 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 40 s
+    PASS  design       14 of 14 items passed, 41 s
+    PASS  crossings    4 of 4 items passed, 76 s
+    PASS  bench        13 of 13 items passed, 88 s
+    PASS  macros       7 of 7 items passed, 102 s
+    PASS  parasitics   3 of 3 items passed, 112 s
+    PASS  corners      15 of 15 items passed, 114 s
+    PASS  electrical   28 of 28 items passed, 125 s
+    PASS  slack        63 of 63 items passed, 126 s
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  routing      6 of 6 items passed, 236 s
+    PASS  exceptions   3 of 3 items passed, 321 s
+    PASS  clocks       15 of 15 items passed, 322 s
+    PASS  constrained  26 of 26 items passed, 322 s
+    PASS  sdc          29 of 29 items passed, 323 s
+    PASS  rtl          7 of 7 items passed, 348 s
+    PASS  lvs          10 of 10 items passed, 409 s
+    PASS  power        3 of 3 items passed, 438 s
+    PASS  ir           2 of 2 items passed, 498 s
+    PASS  gatesim      20 of 20 items passed, 524 s
+    PASS  drc          3 of 3 items passed, 566 s
+    PASS  mutants      2 of 2 items passed, 713 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rpr_span: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Top, in the same run (``build/signoff/polydeuces``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 18 s
+    PASS  bench        18 of 18 items passed, 27 s
+    PASS  antenna      1 of 1 items passed, 41 s
+    PASS  placement    3 of 3 items passed, 87 s
+    PASS  grid         11 of 11 items passed, 100 s
+    PASS  parasitics   3 of 3 items passed, 105 s
+    PASS  electrical   28 of 28 items passed, 111 s
+    PASS  slack        69 of 69 items passed, 115 s
+    PASS  corners      15 of 15 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  crossings    13 of 13 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 138 s
+    PASS  constrained  26 of 26 items passed, 173 s
+    PASS  exceptions   3 of 3 items passed, 173 s
+    PASS  clocks       39 of 39 items passed, 173 s
+    PASS  sdc          34 of 34 items passed, 176 s
+    PASS  macros       11 of 11 items passed, 213 s
+    PASS  gatesim      20 of 20 items passed, 307 s
+    PASS  routing      6 of 6 items passed, 310 s
+    PASS  power        8 of 8 items passed, 492 s
+    PASS  mutants      2 of 2 items passed, 566 s
+    PASS  ir           2 of 2 items passed, 628 s
+    PASS  rtl          7 of 7 items passed, 647 s
+    PASS  lvs          25 of 25 items passed, 1107 s
+    PASS  drc          3 of 3 items passed, 1422 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS polydeuces: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
 Release 1.3
 -----------
 
@@ -184,6 +265,7 @@ Top::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS polydeuces: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 Release 1.2
 -----------
 
