@@ -29,6 +29,9 @@ and nets by the names of the release 1.3 layouts. The run was::
     signoff run signoff/rpr_span.toml --only equiv,rtl,slack,electrical,drc,lvs -j 2 --out build/signoff/eco_span
     signoff run signoff/polydeuces.toml --only equiv,rtl,slack,electrical -j 2 --out build/signoff/eco_top
 
+The patch and the change files apply at commit 95eda52 and to its layouts. Later releases change the
+ID and the layouts, so they no longer apply there, and neither build nor CI runs them.
+
 The copied release layouts were kept from being rebuilt from the changed RTL with make's ``-o`` on
 ``6_finish.odb`` and ``7_finish.odb``. The partition's synthesis ran again under ``equiv-rpr_span``, and
 the top's was run by hand, so that sign-off compares the ECO layouts with netlists of the changed RTL.
