@@ -179,8 +179,8 @@ it drives a start character.
 ``add_ready`` is 1 only while both halves of the add queue can take one more maximum frame (203
 words) beyond every frame already accepted and not yet written whole. Because a half has 256 words,
 this admits one open frame at a time. ``add_ready`` falls at the third ``add_clk`` edge after the one
-at which the host drives an accepted start. A start that the host drives at one of the two edges
-between, having sampled 1, is taken as well and ends the frame before it, which is abandoned.
+at which the host drives an accepted start, so the host still samples 1 at the next three edges. A
+start that it drives at one of them is taken as well and ends the frame before it, which is abandoned.
 ``add_ready`` rises again 9 to 11 ``add_clk`` cycles after the terminate of a short frame, once that
 frame has been written whole, missed or abandoned. The count within that range follows the phase of
 ``add_clk`` against ``core_clk`` at the two crossings. A short frame sent back to back after another
