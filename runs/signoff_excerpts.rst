@@ -84,6 +84,12 @@ Top, in the same run (``build/signoff/polydeuces``)::
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS polydeuces: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
+``make signoff-release`` on the same build, both levels side by side (``build/signoff/rpr_span.release``
+and ``build/signoff/polydeuces.release``), last lines::
+
+    SIGNOFF PASS rpr_span: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS polydeuces: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 Release 1.3
 -----------
 
