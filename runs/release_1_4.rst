@@ -177,10 +177,14 @@ top 20      the transmitters' reset synchronizer's test bypass     ``soft-reset-
 
 The sign-off check runs the locked bench, so it still reports 19 and 20 as survivors.
 
-Not run
--------
+Also run, and not run
+---------------------
 
-- ``make signoff-release`` and ``make drc-extra`` were not run on these layouts.
+- ``make signoff-release`` on the same build passed under the release bars (29 and 30 checks, 26
+  minutes), and ``make equiv-rpr_span``, ``make equiv-polydeuces`` and the partition's routed netlist
+  proof (``EQ_NETLIST=final.v``) gave EQUIVALENT. ``make drc-extra`` on the
+  top's GDS (6 jobs within 20 GB, beside the release run) ended in 59 minutes with no hand step: 576
+  Pad.kR and 6 Pad.d1R markers in 2 of 272 rules, the bond pad markers of release 1.3.
 - The ECO trial of ``eco_trial.rst`` was not repeated: its patch and change files apply at 95eda52 and
   to release 1.3's layouts only.
 - The case benches read internal signals and run on the RTL only.
