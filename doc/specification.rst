@@ -713,6 +713,8 @@ During a wrap the port of the span that stays up carries both ringlets, and at i
 the egress's own queued frames alternate. A class A frame that cannot be cut through into the wrap waits
 in its ringlet's PTQ, and in the worst case each wrap frame waits for one maximum frame of the other
 ringlet. Class A is then lost through a wrap and unwrap only when a burst of it at line rate outlasts the
-PTQ: a burst of up to four maximum class A frames back to back (83 us), or of about 130 minimum frames
-(45 us), leaves whole. Class A beyond that is dropped whole as ``ptq_full``. The workload's class A
-share stays below the half of the port that the wrap frames get, so its class A passes.
+PTQ: a burst of up to three maximum class A frames back to back (62 us), or of about 130 minimum frames
+(45 us), leaves whole. Class A beyond that is dropped whole as ``ptq_full``. In the workload the failed
+span's receive port is idle during the wrap, so the wrap frames share the port only with client adds,
+and no class A is lost. With the mix on both receive ports through a wrap, class A that outlasts the
+bursts above is dropped whole as ``ptq_full``.
