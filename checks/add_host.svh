@@ -31,18 +31,10 @@ localparam string COUNTER_NAMES [COUNTERS] = '{"add_miss", "add_abandoned", "add
 localparam logic [7:0] COUNTER_ADDRESSES [COUNTERS] = '{8'h40, 8'h41, 8'h42, 8'h43, 8'h2F, 8'h3F};
 
 int failures = 0;
-int misses = 0;
-bit listed = 1'b0;
 
-// a failure of a listed case is counted apart, and the make target holds it to its listing
 function automatic void fail(string message);
-  if (listed) begin
-    $display("%t  listed miss: %s", $realtime, message);
-    misses++;
-  end else begin
-    $display("%t  %s", $realtime, message);
-    failures++;
-  end
+  $display("%t  %s", $realtime, message);
+  failures++;
 endfunction
 
 // ring ports

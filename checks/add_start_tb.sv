@@ -115,7 +115,8 @@ module add_start_tb;
   endtask
 
   // A short frame taken, then gap idles after its terminate, then a second short frame started
-  // whatever add_ready reads.
+  // whatever add_ready reads. At one gap the second start meets the edge at which add_ready rises, where
+  // the host sampled 0, so that frame must be refused.
   int rising_hits = 0;
 
   task automatic rising_case(input int gap);
@@ -170,13 +171,9 @@ module add_start_tb;
       barred.push_back(image_of(second, PORT_EAST, HOPS, "the second frame, sampled 0,"));
     end
 
-    // The bench of the chip drives its starts on the falling edge and expects a start at the rise of
-    // add_ready to be taken, so the design takes it. The host of the interface sampled 0 there.
-    listed = !ready_log[second_edge - 1] && ready_log[second_edge];
     settle();
     check_ports(what);
     expect_counts(what, wanted_counts);
-    listed = 1'b0;
   endtask
 
   initial begin
@@ -210,16 +207,11 @@ module add_start_tb;
     $display("add_ready falls at edge %0d to %0d after the host's start edge, and rises at edge %0d to %0d after the",
              fall_min, fall_max, release_min, release_max);
     $display("terminate edge of a written short frame, so a start is taken from the edge after that on");
-    if (misses != 0) begin
-      $display("ADDSTART MISS rise of add_ready: %0d checks failed", misses);
-    end else begin
-      $display("rise of add_ready: every start is judged as the host sampled it");
-    end
     if (failures != 0) begin
       $error("ADDSTART FAIL %0d checks failed", failures);
     end else begin
-      $display("ADDSTART PASS every start at the fall of add_ready is judged as the host sampled it, ",
-               "and add_ready stays 0 while a frame taken is open");
+      $display("ADDSTART PASS every start at the fall and at the rise of add_ready is judged as the host ",
+               "sampled it, and add_ready stays 0 while a frame taken is open");
     end
     $finish;
   end

@@ -54,7 +54,7 @@
     ],
     "data": [],
     "defines": {
-      "CHIP_ID_HEX": "52505240"
+      "CHIP_ID_HEX": "52505250"
     },
     "seconds": 40,
     "plusargs": [

@@ -186,12 +186,6 @@ frame has been written whole, missed or abandoned. The count within that range f
 ``add_clk`` against ``core_clk`` at the two crossings. A short frame sent back to back after another
 is therefore refused, and the host must wait for ``add_ready``.
 
-The chip takes a start when ``add_ready`` read 1 at the edge at which the host drove it or at the next
-edge. A host that drives its starts on the falling edge of ``add_clk`` samples the value launched at
-the rising edge before, and this rule serves it too. At the edge at which ``add_ready`` rises, a start
-is therefore taken although a host that drives on the rising edge sampled 0 there, and such a host
-must not send that frame again unless ``add_refused`` counted it.
-
 ``add_ready`` is 0 while the add domain or the core datapath is in reset. After either reset it rises
 only once both halves have room for a maximum frame beyond the complete frames still in the add queue.
 It falls one ``add_clk`` edge after a core datapath reset is asserted, so a start sampled at that edge
@@ -296,7 +290,7 @@ read-only registers are ignored.
 ==== ============== ==== ============ ========================================================================
 Addr Name           Type Reset        Bits
 ==== ============== ==== ============ ========================================================================
-00   ID             RO   0x52505240   [31:8] chip identifier 0x525052, [7:4] all-layer revision, [3:0] metal
+00   ID             RO   0x52505250   [31:8] chip identifier 0x525052, [7:4] all-layer revision, [3:0] metal
                                       revision
 01   CONTROL        RW   0            soft resets, 1 holds the domain in reset: [0] east receive, [1] west
                                       receive, [2] add, [3] line, [4] core datapath

@@ -45,13 +45,12 @@ module add_admission (
   // releases each of them once it is finished and both halves have room again. A start at the edge at
   // which add_ready falls is still taken and closes the frame before it, so two frames can be open and
   // a single toggle would cancel them.
-  // line_rx registers a start one edge after a host that drives it on the rising edge, which sampled
-  // add_ready as launched one edge earlier, while a host that drives it on the falling edge sampled the
-  // value launched at the last edge. A start is taken when either value was 1, so no host loses a frame
-  // that it saw admitted.
+  // The host drives a start at a rising edge of add_clk and samples add_ready there, which gives it the
+  // value launched one edge earlier. line_rx registers the start at the next edge, when ready_before
+  // holds that value, so a start is taken exactly when the host read add_ready as 1.
   assign started_next = started + {1'b0, frame_started} - {1'b0, frame_dropped};
 
-  assign start_enable = add_ready | ready_before;
+  assign start_enable = ready_before;
 
   always_ff @(posedge add_clk or negedge add_rst_n) begin
     if (!add_rst_n) begin

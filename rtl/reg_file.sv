@@ -39,7 +39,7 @@ module reg_file (
 
   // the revision byte is the all-layer revision over the metal revision
   localparam logic [23:0] CHIP_ID = 24'h52_5052;
-  localparam logic [3:0] BASE_REVISION = 4'h4;
+  localparam logic [3:0] BASE_REVISION = 4'h5;
   localparam logic [3:0] METAL_REVISION = 4'h0;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
