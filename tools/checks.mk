@@ -247,17 +247,6 @@ define depth16_rtl
 	test $$(diff rtl/rpr_span.sv $(1)/rtl/rpr_span.sv | grep -c '^>') -eq 1
 endef
 
-# A case that a bench reports as a listed miss must have its row in signoff/pending, and a row whose case
-# passes must go. Arguments: folder, pass word, row key.
-define listed_miss
-	if grep -q '^$(2) MISS' $(1)/sim.log; then \
-	  grep -q '^$(3) ' signoff/pending || { echo "$(2) MISS in $(1) has no row $(3) in signoff/pending"; exit 1; }; \
-	  echo "$(1): listed miss $(3)"; \
-	elif grep -q '^$(3) ' signoff/pending; then \
-	  echo "$(3) stands in signoff/pending, but its case passes in $(1)"; exit 1; \
-	fi
-endef
-
 # A line soft reset in mid-frame on both transmit ports and on the drop port, then the frames held and
 # the frames after the release, and a chip reset in mid-frame on all three in test mode, at the chip's
 # FIFO depth and on a copy of the RTL at a depth of 16
@@ -297,10 +286,8 @@ ADD_HOST := checks/add_host.svh checks/chip_harness.svh checks/spi_host.svh
 
 add-start-rtl: $(RTL_FILES) $(ADD_START_BENCH) $(ADD_HOST)
 	$(call run_bench,$(CHECKS_DIR)/add_start_rtl,add_start_tb,$(ADD_START_BENCH) $(RTL_FILES),ADDSTART,)
-	$(call listed_miss,$(CHECKS_DIR)/add_start_rtl,ADDSTART,add-start:rise)
 	$(call depth16_rtl,$(CHECKS_DIR)/add_start_depth16)
 	$(call run_bench,$(CHECKS_DIR)/add_start_depth16,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_depth16/,$(RTL_FILES)),ADDSTART,)
-	$(call listed_miss,$(CHECKS_DIR)/add_start_depth16,ADDSTART,add-start:rise)
 
 add-reset-rtl: $(RTL_FILES) $(ADD_RESET_BENCH) $(ADD_HOST)
 	$(call run_bench,$(CHECKS_DIR)/add_reset_rtl,add_reset_tb,$(ADD_RESET_BENCH) $(RTL_FILES),ADDRESET,)
@@ -311,7 +298,11 @@ add-reset-rtl: $(RTL_FILES) $(ADD_RESET_BENCH) $(ADD_HOST)
 # judged by add_ready one edge after the host sampled it. A second copy keeps that mend but leaves out of
 # the admission's count a start that line_rx takes once add_ready has fallen. In a third the add_abandoned
 # event is the last value of the synchronized drop toggle alone, which counts every core cycle once an odd
-# number of frames has been dropped.
+# number of frames has been dropped. In a fourth the admission also takes a start when add_ready is
+# launched at 1 at the host's own start edge, as in release 1.4, so a start at the edge at which add_ready
+# rises is taken though the host sampled 0 there.
+RISE_START_SED := -e 's/^\(  assign start_enable = \)ready_before;$$/\1add_ready | ready_before;/'
+RISE_START_LINE := rising edge, [0-9]* idles: add_refused grew by 0, wanted 1$$
 LATE_START_SED := -e 's/^\(    \.start_enable  (\)add_start_enable)/\1add_ready_c2p)/'
 UNCOUNTED_START_SED := -e 's/\(started + {1.b0, frame_started\)}/\1 \& add_ready}/'
 DROP_EVENT_SED := -e "s/^\(      evt_add_dropped <= \)dropped_seen \^ dropped_last;$$/\11'b0 ^ dropped_last;/"
@@ -323,6 +314,8 @@ add-start-selftest: $(RTL_FILES) $(ADD_START_BENCH) $(ADD_HOST)
 	$(call run_bad_bench,$(CHECKS_DIR)/add_start_uncounted,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_uncounted/,$(RTL_FILES)),ADDSTART,,falling edge three edges into a frame: add_ready rose while the frame started at E + 3 was open)
 	$(call altered_rtl,$(CHECKS_DIR)/add_start_drop_event,add_admission.sv,$(DROP_EVENT_SED),1)
 	$(call run_bad_bench,$(CHECKS_DIR)/add_start_drop_event,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_drop_event/,$(RTL_FILES)),ADDSTART,,$(DROP_EVENT_LINE))
+	$(call altered_rtl,$(CHECKS_DIR)/add_start_rise,add_admission.sv,$(RISE_START_SED),1)
+	$(call run_bad_bench,$(CHECKS_DIR)/add_start_rise,add_start_tb,$(ADD_START_BENCH) $(addprefix $(CHECKS_DIR)/add_start_rise/,$(RTL_FILES)),ADDSTART,,$(RISE_START_LINE))
 
 # A reset leaves no release pending in the admission, as in release 1.3, so add_ready rises after a reset
 # without the check for room in both halves.
