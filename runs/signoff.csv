@@ -4,20 +4,20 @@ polydeuces,bench_isolation_time_ns,20642
 polydeuces,bench_line_mbps_min,622.08
 polydeuces,bench_wrap_ineligible_dropped,0
 polydeuces,bench_wrap_time_ns,20583.9
-polydeuces,cell_area_um2,698063
+polydeuces,cell_area_um2,731366
 polydeuces,core_area_um2,5.21757e+06
-polydeuces,core_power_mw,22.3083
+polydeuces,core_power_mw,23.8114
 polydeuces,die_area_um2,8.9162e+06
-polydeuces,excepted_endpoints,36680
+polydeuces,excepted_endpoints,36686
 polydeuces,exceptions,11
-polydeuces,hold_slack_ns,0.094516
+polydeuces,hold_slack_ns,0.058734
 polydeuces,max_delays_ns,48.51
 polydeuces,period_ns,8.51
-polydeuces,power_mw,76.0127
-polydeuces,setup_slack_ns,0.772732
-polydeuces,synth_cells,20691
-polydeuces,timed_endpoints,54334
-polydeuces,wire_length_um,3.35181e+06
+polydeuces,power_mw,77.0048
+polydeuces,setup_slack_ns,0.336533
+polydeuces,synth_cells,20741
+polydeuces,timed_endpoints,54337
+polydeuces,wire_length_um,3.35916e+06
 rpr_span,bench_class_a_lost,0
 rpr_span,bench_isolation_time_ns,20642
 rpr_span,bench_line_mbps_min,622.08
@@ -30,7 +30,7 @@ rpr_span,excepted_endpoints,4652
 rpr_span,exceptions,3
 rpr_span,hold_slack_ns,0.122105
 rpr_span,period_ns,8.51
-rpr_span,power_mw,4.76747
+rpr_span,power_mw,4.71846
 rpr_span,setup_slack_ns,0.115429
 rpr_span,synth_cells,9187
 rpr_span,timed_endpoints,13876

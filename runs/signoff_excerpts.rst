@@ -3,6 +3,95 @@ Sign-off excerpts
 
 Verdict lines of the sign-off runs named below, copied from their output (notes left out).
 
+Release 1.5
+-----------
+
+Partition, in ``make signoff`` from a clean checkout at commit 6fe019f with ``--record``
+(``build/signoff/rpr_span``). The checkout had no locked files beside it, so ``lock`` was not
+applicable there::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 6 s
+    PASS  antenna      1 of 1 items passed, 29 s
+    PASS  crossings    4 of 4 items passed, 39 s
+    PASS  placement    3 of 3 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 53 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  parasitics   3 of 3 items passed, 141 s
+    PASS  corners      15 of 15 items passed, 143 s
+    PASS  electrical   28 of 28 items passed, 145 s
+    PASS  slack        63 of 63 items passed, 146 s
+    PASS  routing      6 of 6 items passed, 160 s
+    PASS  macros       7 of 7 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  lvs          10 of 10 items passed, 237 s
+    PASS  power        3 of 3 items passed, 238 s
+    PASS  bench        13 of 13 items passed, 320 s
+    PASS  exceptions   3 of 3 items passed, 367 s
+    PASS  constrained  26 of 26 items passed, 367 s
+    PASS  clocks       15 of 15 items passed, 367 s
+    PASS  sdc          29 of 29 items passed, 369 s
+    PASS  rtl          7 of 7 items passed, 414 s
+    PASS  ir           2 of 2 items passed, 421 s
+    PASS  gatesim      20 of 20 items passed, 546 s
+    PASS  drc          3 of 3 items passed, 570 s
+    PASS  mutants      2 of 2 items passed, 757 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rpr_span: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Top, in the same run (``build/signoff/polydeuces``)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 17 s
+    PASS  placement    3 of 3 items passed, 26 s
+    PASS  antenna      1 of 1 items passed, 47 s
+    PASS  grid         11 of 11 items passed, 58 s
+    PASS  bench        18 of 18 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 123 s
+    PASS  electrical   28 of 28 items passed, 131 s
+    PASS  slack        69 of 69 items passed, 136 s
+    PASS  crossings    13 of 13 items passed, 140 s
+    PASS  corners      15 of 15 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 157 s
+    PASS  macros       11 of 11 items passed, 167 s
+    PASS  constrained  26 of 26 items passed, 210 s
+    PASS  exceptions   3 of 3 items passed, 210 s
+    PASS  clocks       39 of 39 items passed, 210 s
+    PASS  sdc          34 of 34 items passed, 210 s
+    PASS  gatesim      20 of 20 items passed, 317 s
+    PASS  power        8 of 8 items passed, 345 s
+    PASS  routing      6 of 6 items passed, 347 s
+    PASS  mutants      2 of 2 items passed, 602 s
+    PASS  ir           2 of 2 items passed, 602 s
+    PASS  rtl          7 of 7 items passed, 735 s
+    PASS  lvs          25 of 25 items passed, 1387 s
+    PASS  drc          3 of 3 items passed, 1681 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS polydeuces: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``make signoff-release`` on the same build, both levels side by side (``build/signoff/rpr_span.release``
+and ``build/signoff/polydeuces.release``), last lines::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rpr_span: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS polydeuces: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 Release 1.4
 -----------
 
