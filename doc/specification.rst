@@ -88,8 +88,8 @@ levels, against a target of about 32,000. SRAMs, clock gates, synchronizers, clo
 synchronizers stand behind the wrappers ``sram_512x64``, ``clock_gate``, ``sync_2ff``, ``clock_mux``
 and ``reset_sync``.
 
-Synthesis gives 9,187 cells for the partition and 20,691 for the top's own logic, pads and SRAMs,
-39,065 over both levels, at a FIFO depth of 6 (release 1.4's sign-off run, *Release 1.4* run record). Each FIFO
+Synthesis gives 9,187 cells for the partition and 20,741 for the top's own logic, pads and SRAMs,
+39,115 over both levels, at a FIFO depth of 6 (release 1.5's sign-off run, *Release 1.5* run record). Each FIFO
 entry adds about 280 cells to each of the six FIFOs, so 6, the smallest depth that the requirements
 allow, comes nearest the plan. The excess over the plan lies at the top, mostly in the register file
 and its counters.
@@ -593,7 +593,7 @@ output, those of the core tree first, the last of them driving the test-mode pat
 Every partition pin therefore keeps its RTL connection after layout. A chain that changes
 clock tree gets a lockup latch, and no chain ends on the first stage of a synchronizer.
 
-In the layouts of release 1.4 the four chains hold 2,903, 2,904, 2,903 and 2,904 flops, each a
+In the layouts of release 1.5 the four chains hold 2,903, 2,904, 2,903 and 2,904 flops, each a
 partition segment of 1,163 followed by 1,740 or 1,741 top flops, with 11,614 scan flops and 8 lockup
 latches in all, at placement and as traced in the final layouts (``make checks``).
 
