@@ -150,5 +150,11 @@ Also run, and not run
   EQ_REMOVE_PORTS=scan_out``) gave EQUIVALENT. Sign-off's ``rtl`` check left the same compare points
   to its random runs as in release 1.4: 38 at the partition and the 16 bits of ``u_client_add.hec`` at
   the top, with no difference in 64 runs of 20,000 cycles.
+- ``make drc-extra`` on the top's GDS (6 jobs within 20 GB, beside the release run and CI) ended in 89
+  minutes with no hand step: 576 Pad.kR and 6 Pad.d1R markers in 2 of 272 rules, the bond pad markers
+  of releases 1.3 and 1.4. Its runner stopped and resumed parts nine times to keep within its memory
+  bound.
+- ``.ci/run`` on a clean checkout of e4de3e2, with an empty home folder, passed in 12 minutes 15
+  seconds, beside the extra DRC run.
 - The ECO trial of ``eco_trial.rst`` was not repeated.
 - The case benches read internal signals and run on the RTL only.
