@@ -19,7 +19,7 @@ CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) +defin
 .PHONY: bist-final bist-final-selftest
 
 # the cases at the pins of the chip on its RTL, each with its negative test, which CI runs too
-CASES := config-copy counter-clear soft-reset-tx add-start add-reset cut-end wrap-flap
+CASES := config-copy counter-clear soft-reset-tx add-start add-reset cut-end wrap-flap ttl
 .PHONY: cases cases-selftest
 cases: $(addsuffix -rtl,$(CASES))
 cases-selftest: $(addsuffix -selftest,$(CASES))
@@ -358,3 +358,17 @@ HOLD_SED := -e 's/^  assign held = hold;$$/  assign held = hold \& (request == s
 wrap-flap-selftest: $(RTL_FILES) $(WRAP_FLAP_BENCH) checks/chip_harness.svh
 	$(call altered_rtl,$(WRAP_FLAP_BAD),egress_select.sv,$(HOLD_SED),1)
 	$(call run_bad_bench,$(WRAP_FLAP_BAD),wrap_flap_tb,$(WRAP_FLAP_BENCH) $(addprefix $(WRAP_FLAP_BAD)/,$(RTL_FILES)),WRAPFLAP,,flaps did not leave the east egress forwarding)
+
+# Transit frames on both ringlets with TTL values that set each bit of the expiry compare, judged at the far
+# span's transmit port and by the ttl_expired counters
+.PHONY: ttl-rtl ttl-selftest
+TTL_BENCH := tb/tb_frame_pkg.sv tb/tb_line_source.sv tb/tb_line_monitor.sv checks/ttl_tb.sv
+TTL_BAD := $(CHECKS_DIR)/ttl_bad
+ttl-rtl: $(RTL_FILES) $(TTL_BENCH) checks/chip_harness.svh checks/spi_host.svh
+	$(call run_bench,$(CHECKS_DIR)/ttl_rtl,ttl_tb,$(TTL_BENCH) $(RTL_FILES),TTL,)
+
+# The expiry compare leaves out TTL bit 7 in a copy, so frames with TTL 128 and 129 expire as well.
+EXPIRY_SED := -e "s/^\(    ttl_expired = ttl\[\)7\(:1\] == 7'd0;\)$$/\16\2/"
+ttl-selftest: $(RTL_FILES) $(TTL_BENCH) checks/chip_harness.svh checks/spi_host.svh
+	$(call altered_rtl,$(TTL_BAD),transit_unit.sv,$(EXPIRY_SED),1)
+	$(call run_bad_bench,$(TTL_BAD),ttl_tb,$(TTL_BENCH) $(addprefix $(TTL_BAD)/,$(RTL_FILES)),TTL,,ringlet 0 TTL 128: passed 0 of 2)
