@@ -48,9 +48,10 @@ ci:
 
 ci-bench: $(addprefix ci-bench-,$(LEVELS))
 
-# the cases at the chip's pins and their negative tests, one after another
+# the cases at the chip's pins and their negative tests, one after another, then the negative test of the
+# wide-line space deck
 ci-cases:
-	$(MAKE) cases cases-selftest
+	$(MAKE) cases cases-selftest tm2-space-selftest
 
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 	time signoff run signoff/$*.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out build/signoff/$*.ci
@@ -89,6 +90,7 @@ signoff: signoff-layout-rpr_span
 	$(MAKE) handoff handoff-selftest || status=1; \
 	$(MAKE) spare-map-rpr_span spare-map-polydeuces spare-map-selftest gds-base-compare-selftest || status=1; \
 	$(MAKE) revision-cells revision-cells-selftest || status=1; \
+	$(MAKE) tm2-space-selftest || status=1; \
 	exit $$status
 
 # The release bars on the layouts that make signoff built, each level in its own folder, side by side with

@@ -54,3 +54,23 @@ drc-extra-selftest:
 	grep -q '^DRC EXTRA FAIL listing: .* is in 2 parts' $(EXTRA_DRC_OUT)/broken_run.log
 	grep -q '^DRC EXTRA FAIL listing: .* is in no part' $(EXTRA_DRC_OUT)/broken_run.log
 	echo "a rule in no part and a rule in two parts failed the listing, as they must"
+
+# The kit's wide-line space rule of TopMetal2 (TM2.bR) runs in sign-off as an own deck at both levels. Of
+# the six line pairs of a small layout, the two that break it must give a marker each and the four that
+# come near must not.
+TM2_SPACE_OUT := build/checks/tm2_space
+.PHONY: tm2-space-selftest
+
+tm2-space-selftest: checks/tm2_wide_space.drc checks/tm2_space_bad.py
+	rm -rf $(TM2_SPACE_OUT)
+	mkdir -p $(TM2_SPACE_OUT)
+	python3 checks/tm2_space_bad.py $(TM2_SPACE_OUT)/bad.gds
+	klayout -b -r checks/tm2_wide_space.drc -rd input=$(CURDIR)/$(TM2_SPACE_OUT)/bad.gds -rd top_cell=tm2_space_bad \
+	  -rd report=$(CURDIR)/$(TM2_SPACE_OUT)/bad.lyrdb > $(TM2_SPACE_OUT)/bad.log 2>&1 \
+	  || { tail -5 $(TM2_SPACE_OUT)/bad.log; exit 1; }
+	! python3 checks/drc_markers.py $(TM2_SPACE_OUT)/bad.lyrdb > $(TM2_SPACE_OUT)/bad.markers
+	cat $(TM2_SPACE_OUT)/bad.markers
+	grep -q '^TM2.bR *2$$' $(TM2_SPACE_OUT)/bad.markers
+	grep -q 'polygon: (0,10;0,12;200,12;200,10)' $(TM2_SPACE_OUT)/bad.lyrdb
+	grep -q 'polygon: (0,52;0,56.99;100,56.99;100,52)' $(TM2_SPACE_OUT)/bad.lyrdb
+	echo "the wide-line space deck marked the two pairs that break the rule and no other, as it must"

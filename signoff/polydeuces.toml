@@ -15,8 +15,11 @@ lib = { slow = "build/rpr_span/rpr_span_slow_1p08V_125C.lib", typical = "build/r
 
 # The kit's extra rules are left out at the top, as a release run leaves them out above 10,000 cells: on the
 # 3 mm die two of their decks ran for two hours without an end. The partition's own runs keep them.
+# The kit's wide-line space rule of TopMetal2 runs as an own deck, since the kit's deck does not report it
+# between two wide lines such as the core ring's rows.
 [decks]
 extra_rules = false
+own = ["checks/tm2_wide_space.drc"]
 
 # pad cells
 [[corner]]

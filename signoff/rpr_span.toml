@@ -23,6 +23,10 @@ synth = "build/rpr_span/synth.v"
 def = "build/rpr_span/6_finish.def"
 gds = "build/rpr_span/6_finish.gds"
 
+# the kit's wide-line space rule of TopMetal2, which the kit's deck does not report between two wide lines
+[decks]
+own = ["checks/tm2_wide_space.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpr_span.sdc"]
