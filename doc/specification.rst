@@ -564,8 +564,10 @@ Power grid
 ~~~~~~~~~~
 
 Signals use Metal1 to Metal5, and Metal5 runs east to west as the only signal layer over a macro.
-The grid uses Metal5, TopMetal1 and TopMetal2. The top has a core ring on TopMetal1 and TopMetal2
-(10 um), Metal1 rails along the rows, and 5 um straps on TopMetal1 and TopMetal2 at a 75.6 um pitch.
+The grid uses Metal5, TopMetal1 and TopMetal2. The top has a core ring on TopMetal1 and TopMetal2,
+Metal1 rails along the rows, and 5 um straps on TopMetal1 and TopMetal2 at a 75.6 um pitch. The VDD
+and VSS rings are 8.5 um wide and 5 um apart, because the kit asks for 5 um of TopMetal2 space beside a
+line over 5 um wide over a run of more than 50 um (TM2.bR).
 Over every SRAM, 1.2 um Metal5 straps at a 12 um pitch cross the macro's Metal4 supply pins. Each
 partition's supply pins are its TopMetal1 straps, which the top joins from TopMetal2.
 

@@ -61,8 +61,11 @@ set io_fill {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fille
 # power grid
 set supply_check_options -dont_require_terminals
 set pdn_rail_width 0.44
-set pdn_ring_width 10.0
-set pdn_ring_spacing 2.0
+# The ring's TopMetal2 rows run the whole core side, so the kit's wide-line rule for TopMetal2 (5 um beside
+# a line over 5 um wide, over a run of more than 50 um) sets their spacing. With the offset the rings take
+# 26.5 um of the 30 um between the pad cells and the core.
+set pdn_ring_width 8.5
+set pdn_ring_spacing 5.0
 set pdn_ring_offset 4.5
 set pdn_strap_width 5.0
 set pdn_strap_pitch 75.6
