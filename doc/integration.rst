@@ -79,7 +79,7 @@ Bring-up
    idle and ``add_ready`` is 0.
 2. Release ``rst_n``. Every register is at its reset value, and CONTROL is 0, so all domains run.
 3. Read ID (0x00) and check that bits [31:8] read 0x525052. Bits [7:4] give the all-layer revision and
-   bits [3:0] the metal revision, 0x50 for release 1.5. This is valid as the first transfer after reset.
+   bits [3:0] the metal revision, 0x50 for releases 1.5 and 1.6. This is valid as the first transfer after reset.
 4. Write CONTROL = 0x10 to hold the core datapath while the node is configured.
 5. Write MAC_LO and MAC_HI, STQ_THRESHOLD if the default 0x20 does not suit, and IRQ_MASK.
 6. Run BIST (below) and check BIST_STATUS.pass. BIST leaves every entry of the steering table 0,

@@ -595,7 +595,7 @@ output, those of the core tree first, the last of them driving the test-mode pat
 Every partition pin therefore keeps its RTL connection after layout. A chain that changes
 clock tree gets a lockup latch, and no chain ends on the first stage of a synchronizer.
 
-In the layouts of release 1.5 the four chains hold 2,903, 2,904, 2,903 and 2,904 flops, each a
+In the layouts of releases 1.5 and 1.6 the four chains hold 2,903, 2,904, 2,903 and 2,904 flops, each a
 partition segment of 1,163 followed by 1,740 or 1,741 top flops, with 11,614 scan flops and 8 lockup
 latches in all, at placement and as traced in the final layouts (``make checks``).
 

@@ -46,6 +46,7 @@ Record                                         Level       Stage  WNS ns    TNS 
 ``release_1_4.rst`` (top, first try)           polydeuces  grt    see file  see file  see file  12,485    see file  51.8
 ``release_1_4.rst`` (top)                      polydeuces  final  +0.834    0.00      +0.100    489       see file  51.8
 ``release_1_5.rst`` (top)                      polydeuces  final  +0.453    0.00      +0.104    315       see file  51.8
+``release_1_6.rst`` (top)                      polydeuces  final  +0.435    0.00      +0.110    396       see file  51.8
 =============================================  ==========  =====  ========  ========  ========  ========  ========  ======
 
 Hold in the two placement repair rows is after the few hold buffers that the setup repair adds. Final

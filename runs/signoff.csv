@@ -4,20 +4,20 @@ polydeuces,bench_isolation_time_ns,20642
 polydeuces,bench_line_mbps_min,622.08
 polydeuces,bench_wrap_ineligible_dropped,0
 polydeuces,bench_wrap_time_ns,20583.9
-polydeuces,cell_area_um2,731366
+polydeuces,cell_area_um2,731205
 polydeuces,core_area_um2,5.21757e+06
-polydeuces,core_power_mw,23.8114
+polydeuces,core_power_mw,23.8057
 polydeuces,die_area_um2,8.9162e+06
 polydeuces,excepted_endpoints,36686
 polydeuces,exceptions,11
-polydeuces,hold_slack_ns,0.058734
+polydeuces,hold_slack_ns,0.081472
 polydeuces,max_delays_ns,48.51
 polydeuces,period_ns,8.51
-polydeuces,power_mw,77.0048
-polydeuces,setup_slack_ns,0.336533
+polydeuces,power_mw,77.0008
+polydeuces,setup_slack_ns,0.310751
 polydeuces,synth_cells,20741
 polydeuces,timed_endpoints,54337
-polydeuces,wire_length_um,3.35916e+06
+polydeuces,wire_length_um,3.37541e+06
 rpr_span,bench_class_a_lost,0
 rpr_span,bench_isolation_time_ns,20642
 rpr_span,bench_line_mbps_min,622.08
