@@ -127,6 +127,8 @@ Also run, and not run
   counts (20,741 and 9,187). Sign-off's ``equiv`` and ``rtl``
   checks ran on the new top netlist and left the same 16 compare points of ``u_client_add.hec`` to
   random cycles.
+- ``.ci/run`` on a clean checkout of 7177792, with an empty home folder, passed in 8 minutes 49
+  seconds, the ``ttl`` case, its negative test and ``make tm2-space-selftest`` included.
 - The ID stays 0x52505250. The revision was not stepped for a change of the power grid and the
   routing alone.
 - The kit's deck and this project's deck differ on TM2.bR between two wide lines. The project's
