@@ -79,7 +79,8 @@ Bring-up
    idle and ``add_ready`` is 0.
 2. Release ``rst_n``. Every register is at its reset value, and CONTROL is 0, so all domains run.
 3. Read ID (0x00) and check that bits [31:8] read 0x525052. Bits [7:4] give the all-layer revision and
-   bits [3:0] the metal revision, 0x50 for releases 1.5 and 1.6. This is valid as the first transfer after reset.
+   bits [3:0] the metal revision, 0x50 for releases 1.5 and 1.6 (see Metal-only changes). This is valid as
+   the first transfer after reset.
 4. Write CONTROL = 0x10 to hold the core datapath while the node is configured.
 5. Write MAC_LO and MAC_HI, STQ_THRESHOLD if the default 0x20 does not suit, and IRQ_MASK.
 6. Run BIST (below) and check BIST_STATUS.pass. BIST leaves every entry of the steering table 0,
@@ -180,9 +181,11 @@ a leaf net of that domain's tree, which adds one clock pin to that leaf.
 
 The revision byte of ID (bits [7:0]) comes from eight pairs of ``sg13g2_tiehi`` and ``sg13g2_tielo``
 (``u_regs.u_revision.g_bit[<bit>].u_high`` and ``.u_low``), each bit's net joined to the cell of its value.
-Bits [7:4] are the all-layer revision and bits [3:0] the metal revision. Release 1.5 reads 0x50. A metal
-change steps the metal revision by joining the changed bits' nets to the other cell of their pairs, and a
-new set of all layers steps the all-layer revision and starts the metal revision at 0.
+Bits [7:4] are the all-layer revision and bits [3:0] the metal revision. The byte names a set of masks
+and steps only for masks that differ from a set already made. Masks that differ in metal and via layers
+alone step the metal revision, by joining the changed bits' nets to the other cell of their pairs; masks
+that differ in any other layer step the all-layer revision and start the metal revision at 0. No masks have
+been made, so releases 1.5 and 1.6 both read 0x50.
 
 ``make eco-<level> ECO_CHANGE_<level>=FILE`` applies a change to the level's routed database. On its first
 run it keeps the final database and GDS as the base in ``build/eco/<level>/``. It locks every cell, maps

@@ -291,7 +291,8 @@ read-only registers are ignored.
 Addr Name           Type Reset        Bits
 ==== ============== ==== ============ ========================================================================
 00   ID             RO   0x52505250   [31:8] chip identifier 0x525052, [7:4] all-layer revision, [3:0] metal
-                                      revision
+                                      revision, 0x50 for releases 1.5 and 1.6 (when it steps: Polydeuces-RPR
+                                      integration notes, Metal-only changes)
 01   CONTROL        RW   0            soft resets, 1 holds the domain in reset: [0] east receive, [1] west
                                       receive, [2] add, [3] line, [4] core datapath
 02   MAC_LO         RW   0            node MAC [31:0]

@@ -149,7 +149,7 @@ Register sequence
 Step Access                       Value              Purpose
 ==== ============================ ================== =====================================================
 1    ``rst_n`` low, then high     ``spi_cs_n`` high  chip reset
-2    read ID (0x00)               0x52505250         check of the SPI path and the revision (release 1.6)
+2    read ID (0x00)               0x52505250         SPI path and revision, 0x50 for releases 1.5 and 1.6
 3    write CONTROL (0x01)         0x00000010         hold the core datapath, which BIST needs
 4    write IRQ_STATUS (0x07)      0x0000003F         clear stale events, so that bit 5 belongs to this run
 5    write BIST_CTRL (0x09)       0x00000001         start

@@ -129,8 +129,8 @@ Also run, and not run
   random cycles.
 - ``.ci/run`` on a clean checkout of 7177792, with an empty home folder, passed in 8 minutes 49
   seconds, the ``ttl`` case, its negative test and ``make tm2-space-selftest`` included.
-- The ID stays 0x52505250. The revision was not stepped for a change of the power grid and the
-  routing alone.
+- The ID stays 0x52505250: no masks have been made from release 1.5, so the revision byte did not
+  step (Polydeuces-RPR integration notes, Metal-only changes).
 - The kit's deck and this project's deck differ on TM2.bR between two wide lines. The project's
   deck was checked against the six pairs of its negative test and the two layouts above, not against
   another tool.
